@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, in
+three passes: ordinary operation, limits and mode changes, and budgets. Each
+fault below was shown with a failing case and the plan was changed. The last
+column names the test or run that now covers the case. Bench tests are runs of
+``tb/corydon_nle_tb.sv`` selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The lanes were gated while the engine is idle, which is when firmware
+       uses the memory windows. A coefficient write reached a stopped macro
+       clock, was lost, and was still acknowledged. The same gates held the
+       lane flip-flops out of their synchronous reset.
+     - serious
+     - A lane's gate is open while the engine runs, while a window access to
+       that lane is in flight, and while the core reset is asserted. Every
+       gate is open during its domain's reset.
+     - bench ``windows``: every window word of every lane written and read
+       back right after reset and between bursts
+   * - DR-2
+     - A result record spans several beats with no framing. With
+       ``res_ready`` held low after beat 0 and ``rst_n`` asserted, the next
+       record's beat 0 was taken as beat 1 and every later record was
+       misframed.
+     - serious
+     - Each beat carries its beat index and the burst's sequence number. A
+       record whose beat 0 was accepted is always completed, except by
+       ``rst_n``.
+     - bench ``result_link``: ``res_ready`` held low in each beat of a
+       record, ``rst_n`` asserted mid-record
+   * - DR-3
+     - The core held the acknowledge and the read data. ``rst_n`` cleared
+       both between two ``cfg_clk`` edges while the acknowledge synchronizer
+       already held 1, so ``reg_ack`` rose while ``reg_rdata`` changed.
+     - serious
+     - The held data registers in both directions have no reset and load
+       only on a handshake step. Only the request, the acknowledge and the
+       synchronizers are reset.
+     - bench ``reset_core``: ``rst_n`` asserted in each ``cfg_clk`` cycle of
+       a read and of a write
+   * - DR-4
+     - With both resets at their minimum length from a random start, the
+       core left reset about two ``cfg_clk`` edges before the configuration
+       side was cleared, and served a request flip-flop that powered up at 1.
+     - serious
+     - The core serves requests only while the configuration side's active
+       flag, seen through the core's own synchronizer, is set. Each reset's
+       minimum length (20 ns) covers both synchronizers and one edge through
+       every gate.
+     - bench ``reset_both``: both resets together at minimum length from
+       random starts, then an access in the first cycle after release;
+       gate-level runs of sign-off start from random states
+   * - DR-5
+     - A valid bit per history entry widened every read port to 9 bits
+       (about 1,500 more cells in the most congested unit). Fill and later
+       writes ignored N, so a 16-symbol burst read the previous burst's
+       decisions 16 to 31.
+     - minor
+     - The history stores 8 bits only. Each lane zeroes a triplet whose
+       absolute indices fall outside 0 to N-1.
+     - bench ``short_bursts``: bursts of 1, 4, 8 and 256 beats after a burst
+       of different data, with terms that reach past both ends
+   * - DR-6
+     - A 1,024-symbol burst takes 1,025 periods plus fill and capture (about
+       131,490 cycles), not the 131,072 of the requirements.
+     - minor
+     - The 131,072 cycles are the throughput, 1,024·P. The latency is stated
+       separately in the plan.
+     - bench ``workload``: ``FIGURE symbol_cycles`` from two burst lengths
+   * - DR-7
+     - At LANES = 5 each cycle needs five index pairs, which two 64x28
+       macros cannot give.
+     - minor
+     - Five lanes use three schedule macros. The lane count chosen and the
+       reason are recorded with the first synthesis.
+     - first synthesis: cell count and lane count in ``runs/``
+   * - DR-8
+     - Holding ``scan_en`` at 1 in the flow's shift constraints stops every
+       gated clock in OpenSTA, so the flow repaired no hold on the gated
+       registers' chain connections.
+     - minor
+     - The flow's constraints leave ``scan_en`` free. Only sign-off's mode
+       files hold it by case analysis.
+     - sign-off run in ``shift`` at the fast corner, and the scan shift
+       simulation
+   * - DR-9
+     - Accumulators were cleared at each burst start, and 1,024 products of
+       at most 1,721 stay below 2^21, so saturation could not be reached or
+       tested.
+     - minor
+     - ``CTRL.ACCUMULATE`` keeps accumulating across bursts.
+     - bench ``saturation``: full-scale bursts with accumulation on,
+       checking the saturated value
+   * - DR-10
+     - The port budgets left out the capture flip-flop's setup and the clock
+       derate (about 235 ps remain at the ingress). An ``ing_valid`` driving
+       a gate enable would leave about 100 ps.
+     - minor
+     - No pin drives a gate enable or passes through logic before its first
+       flip-flop. The capture registers are gated by the registered capture
+       flag.
+     - placed timing of the ingress paths, reported in each run record
+   * - DR-11
+     - The 1.5 aspect was applied to the core, so a core margin made the die
+       about 1.46 to 1.48.
+     - minor
+     - The die is W by 1.5W and the core is derived from it.
+     - floorplan check in CI (``scripts/check_floorplan.tcl``)
