@@ -116,3 +116,17 @@ column names the test or run that now covers the case. Bench tests are runs of
      - minor
      - The die is W by 1.5W and the core is derived from it.
      - floorplan check in CI (``scripts/check_floorplan.tcl``)
+   * - DR-12
+     - The plan's minimum reset length (12.7 ns) covered two core edges, two
+       ``cfg_clk`` edges and one gated edge. With a request at 1 when
+       ``rst_n`` alone falls, the core left reset before the configuration
+       side had cleared its request, served the old request, and served it
+       again when the held ``reg_req`` was reissued. A late acknowledge of
+       the first could answer the second.
+     - serious
+     - Each reset is held for at least four ``cfg_clk`` periods (20 ns), which
+       covers the edge that clears the request and its return through the
+       core's synchronizer. After a core reset the core serves no request
+       until it has seen the request low, and the acknowledge is cleared by
+       the core reset.
+     - bench ``resets``: reset during a held request, at the minimum length
