@@ -119,9 +119,10 @@ module nle_regport (
     end
   end
 
-  // Load the read data with the acknowledge
+  // Load the read data with the acknowledge. A completion in a reset cycle
+  // gives no acknowledge, so it must not change the read data either.
   always_ff @(posedge cfg_clk) begin
-    if (cfg_complete)
+    if (cfg_complete && !cfg_rst)
       reg_rdata <= held_rdata;
   end
 
