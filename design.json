@@ -57,6 +57,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
+      "+test=cases +seed=1",
+      "+test=random +seed=1",
+      "+test=windows +seed=1",
+      "+test=link +seed=1",
+      "+test=handshake +seed=1",
+      "+test=resets +seed=1",
+      "+test=lengths +seed=1",
+      "+test=saturation +seed=1",
+      "+test=conflicts +seed=1",
       "+test=workload"
     ]
   },
