@@ -1,0 +1,59 @@
+# Corydon-NLE build
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+ROOT := $(CURDIR)
+BUILD := build
+CONFIG := signoff/corydon_nle.toml
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := tb/cells/ICGx1_ASAP7_75t_L.v $(wildcard tb/macros/*.v) model/nle_ref_pkg.sv tb/corydon_nle_tb.sv
+TESTS := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "").split()[0] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+SEED ?= 1
+
+.PHONY: all bench lint test ci-bench ci-place ci-early ci-floorplan signoff signoff-run scripts-check views clean
+
+all: bench
+
+# RTL lint
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module corydon_nle $(RTL) tb/cells/*.v tb/macros/*.v
+
+# Testbench with Verilator, one run per test
+$(BUILD)/bench/obj/Vcorydon_nle_tb: $(RTL) $(BENCH_FILES)
+	mkdir -p $(BUILD)/bench
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+	  --top-module corydon_nle_tb -Mdir $(BUILD)/bench/obj $(RTL) $(BENCH_FILES) >$(BUILD)/bench/build.log
+
+bench: $(BUILD)/bench/obj/Vcorydon_nle_tb
+	@status=0; \
+	for test in $(TESTS); do \
+	  echo "bench: $$test"; \
+	  if ! $(BUILD)/bench/obj/Vcorydon_nle_tb +test=$$test +seed=$(SEED) +period_ns=0.889 >$(BUILD)/bench/$$test.log 2>&1 \
+	     || [ "$$(tail -n 1 $(BUILD)/bench/$$test.log)" != "BENCH PASS" ]; then \
+	    echo "bench: $$test FAILED, see $(BUILD)/bench/$$test.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+include flow/flow.mk
+
+PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+
+# Continuous integration: bench with mutants, placement and its checks
+test: ci-bench ci-place ci-early ci-floorplan
+
+ci-bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/bench
+
+ci-place: place
+
+ci-early: ci-place
+	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/ci/early
+
+ci-floorplan: ci-place
+	ODB=$(PLACED_ODB) openroad -exit -no_init scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)/*

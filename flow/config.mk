@@ -1,0 +1,63 @@
+# Corydon-NLE ORFS design configuration
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = corydon_nle
+export DESIGN_NICKNAME = corydon_nle
+export PLATFORM = asap7
+
+# Sources
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
+  nle_pkg.sv nle_sync.sv nle_clock_gate.sv \
+  nle_sram_dec.sv nle_sram_err.sv nle_sram_acc.sv nle_sram_sched.sv \
+  nle_regport.sv nle_regmap.sv nle_result.sv nle_ingress.sv nle_history.sv \
+  nle_booth_mul.sv nle_lane.sv nle_sum.sv nle_sequencer.sv corydon_nle.sv)
+export SDC_FILE = $(PROJECT_DIR)/constraints/corydon_nle_func.sdc
+
+# Macros
+MACROS = fakeram7_256x32 fakeram_256x128 fakeregfile_128x64 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Threshold voltages
+# LVT comes first, so it gives the flops, clock buffers and the synthesized
+# logic. SLVT is loaded for the repair steps only (the flow's make call bars
+# it during synthesis).
+export ASAP7_USE_VT = LVT SLVT
+
+# Synthesis
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# Timing corners for every OpenROAD step
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# The die is sized from the synthesized area by the floorplan hook.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Signals on M2 to M7, supplies above
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

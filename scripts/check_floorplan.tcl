@@ -1,0 +1,374 @@
+# Floorplan and scan check
+
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "check_floorplan: FAIL $message"
+  incr failures
+}
+
+proc pass {message} {
+  puts "check_floorplan: ok   $message"
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Read the database
+if {![info exists ::env(ODB)]} {
+  puts stderr "check_floorplan: FAIL usage: ODB=3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl"
+  exit 2
+}
+puts "check_floorplan: reading $::env(ODB)"
+if {![file readable $::env(ODB)] || [catch {read_db $::env(ODB)} message]} {
+  puts stderr "check_floorplan: FAIL cannot read $::env(ODB)"
+  exit 2
+}
+set block [ord::get_db_block]
+if {$block eq "NULL" || $block eq ""} {
+  puts stderr "check_floorplan: FAIL no block in $::env(ODB)"
+  exit 2
+}
+set tech [[ord::get_db] getTech]
+
+# Die outline, W by 1.5W
+set die [$block getDieArea]
+set die_left [microns [$die xMin]]
+set die_bottom [microns [$die yMin]]
+set die_right [microns [$die xMax]]
+set die_top [microns [$die yMax]]
+set aspect [expr {($die_top - $die_bottom) / ($die_right - $die_left)}]
+set message [format "die %.3f x %.3f um, aspect %.4f (1.5 within 1%%)" \
+  [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $aspect]
+if {abs($aspect - 1.5) <= 0.015} { pass $message } else { fail $message }
+
+# Core utilization of the synthesized netlist
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+set property [odb::dbDoubleProperty_find $block synth_area_um2]
+if {$property eq "NULL" || $property eq ""} {
+  fail "no synth_area_um2 in the database; the floorplan hook did not size this core"
+} else {
+  set start [expr {100.0 * [$property getValue] / $core_area}]
+  set message [format "synthesized area %.1f um2 fills %.2f%% of the %.1f um2 core (48%% within 1 point)" \
+    [$property getValue] $start $core_area]
+  if {abs($start - 48.0) <= 1.0} { pass $message } else { fail $message }
+}
+
+# Placed utilization, for the record and against a ceiling
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set placed [expr {100.0 * $placed_area / $core_area}]
+set message [format "placed cells and macros fill %.2f%% of the core (at most 65%%)" $placed]
+if {$placed <= 65.0} { pass $message } else { fail $message }
+
+# Pins by interface and edge
+set edges {
+  ing_*     west
+  res_*     east
+  done      east
+  reg_*     south
+  scan_*    south
+  clk       south
+  cfg_clk   south
+  rst_n     south
+  cfg_rst_n south
+}
+set misplaced 0
+set counted 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wanted ""
+  foreach {pattern edge} $edges {
+    if {[string match $pattern $name]} {
+      set wanted $edge
+      break
+    }
+  }
+  if {$wanted eq ""} {
+    fail "port $name belongs to no interface"
+    continue
+  }
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    fail "port $name has no pin"
+    continue
+  }
+  foreach pin $pins {
+    set box [$pin getBBox]
+    set found ""
+    if {[microns [$box xMin]] <= $die_left + 0.001} { set found west }
+    if {[microns [$box xMax]] >= $die_right - 0.001} { set found east }
+    if {[microns [$box yMin]] <= $die_bottom + 0.001} { set found south }
+    if {[microns [$box yMax]] >= $die_top - 0.001} { set found north }
+    if {$found ne $wanted} {
+      incr misplaced
+      if {$misplaced <= 10} {
+        fail "port $name is on the [expr {$found eq "" ? "inside" : $found}] edge, not $wanted"
+      }
+    }
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getRoutingLevel]
+      if {$layer < 2 || $layer > 7} {
+        fail "port $name has a pin on [[$box getTechLayer] getName], outside M2 to M7"
+      }
+    }
+  }
+  incr counted
+}
+if {$misplaced > 10} {
+  fail "[expr {$misplaced - 10}] more ports are on the wrong edge"
+}
+if {!$misplaced} {
+  pass "$counted signal ports on their edges"
+}
+
+# Supply pins on M9
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set layers {}
+  if {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          lappend layers [[$box getTechLayer] getName]
+        }
+      }
+    }
+  }
+  set layers [lsort -unique $layers]
+  if {$layers eq "M9"} {
+    pass "$net_name pins on M9"
+  } else {
+    fail "$net_name pins on {$layers}, not M9 alone"
+  }
+}
+
+# Macros inside the core, legally turned, with halos and free pin edges
+set halo 2.0
+set pin_clearance 10.0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] != 8} {
+  fail "[llength $macros] macros, 8 expected"
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set left [microns [$box xMin]]
+  set bottom [microns [$box yMin]]
+  set right [microns [$box xMax]]
+  set top [microns [$box yMax]]
+  set orientation [$inst getOrient]
+  set problems {}
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend problems "status [$inst getPlacementStatus]"
+  }
+  if {$left < $core_left - 0.001 || $bottom < $core_bottom - 0.001
+      || $right > $core_right + 0.001 || $top > $core_top + 0.001} {
+    lappend problems "outside the core"
+  }
+  if {$orientation ni {R0 MX MY R180}} {
+    lappend problems "turned $orientation"
+  }
+
+  # The kit SRAMs have their pins on the left edge of the master
+  set pin_side [expr {$orientation in {R0 MX} ? "west" : "east"}]
+  if {$pin_side eq "west"} {
+    set front_left [expr {$left - $pin_clearance}]
+    set front_right $left
+  } else {
+    set front_left $right
+    set front_right [expr {$right + $pin_clearance}]
+  }
+  if {($pin_side eq "west" && $left - $core_left < $pin_clearance - 0.001)
+      || ($pin_side eq "east" && $core_right - $right < $pin_clearance - 0.001)} {
+    lappend problems "pin edge less than $pin_clearance um from the core edge"
+  }
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    set other_left [microns [$other_box xMin]]
+    set other_bottom [microns [$other_box yMin]]
+    set other_right [microns [$other_box xMax]]
+    set other_top [microns [$other_box yMax]]
+    if {$other_left < $right + $halo && $other_right > $left - $halo
+        && $other_bottom < $top + $halo && $other_top > $bottom - $halo} {
+      lappend problems "within the halo of [$other getName]"
+    }
+    if {$other_left < $front_right && $other_right > $front_left
+        && $other_bottom < $top && $other_top > $bottom} {
+      lappend problems "pin edge faces [$other getName] closer than $pin_clearance um"
+    }
+  }
+
+  # No standard cell inside the halo
+  set crowding 0
+  set halo_dbu [expr {round($halo * [$block getDbUnitsPerMicron])}]
+  foreach cell [$block getInsts] {
+    if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} {
+      continue
+    }
+    set cell_box [$cell getBBox]
+    if {[$cell_box xMin] < [$box xMax] + $halo_dbu && [$cell_box xMax] > [$box xMin] - $halo_dbu
+        && [$cell_box yMin] < [$box yMax] + $halo_dbu && [$cell_box yMax] > [$box yMin] - $halo_dbu} {
+      incr crowding
+    }
+  }
+  if {$crowding} {
+    lappend problems "$crowding standard cells inside the halo"
+  }
+
+  set message [format "macro %s (%s) at (%.2f, %.2f) %s, pins %s" $name \
+    [[$inst getMaster] getName] $left $bottom $orientation $pin_side]
+  if {[llength $problems]} {
+    fail "$message: [join $problems {; }]"
+  } else {
+    pass $message
+  }
+}
+
+# Signal routing layers
+set min_layer [$block getMinRoutingLayer]
+set max_layer [$block getMaxRoutingLayer]
+if {$min_layer > 0 && $max_layer > 0} {
+  set message "routing layers for signals [[$tech findRoutingLayer $min_layer] getName] to [[$tech findRoutingLayer $max_layer] getName]"
+  if {$min_layer == 2 && $max_layer == 7} { pass $message } else { fail "$message, not M2 to M7" }
+} else {
+  fail "the database records no signal routing layers"
+}
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"
+        && ([$layer getRoutingLevel] < 1 || [$layer getRoutingLevel] > 7)} {
+      incr high_wires
+    }
+  }
+}
+if {$high_wires} {
+  fail "$high_wires signal wire shapes above M7"
+}
+
+# Scan chains, traced from each scan_in through buffers to scan_out
+proc next_scan_cells {net depth} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[string match DLL* $master] && $pin eq "D"} {
+      lappend found [list latch $inst]
+    } elseif {$depth < 12 && [regexp {^(BUF|INV|HB)} $master]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend found {*}[next_scan_cells $out [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set lengths {}
+set chained 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "scan_in\[$chain\] is missing or unconnected"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set latches 0
+  set ended ""
+  while {1} {
+    set next [next_scan_cells $net 0]
+    if {[llength $next] != 1} {
+      fail "chain $chain breaks after $length flops ([llength $next] successors)"
+      break
+    }
+    lassign [lindex $next 0] kind item
+    if {$kind eq "port"} {
+      set ended $item
+      break
+    }
+    if {$kind eq "latch"} {
+      incr latches
+      set net [[$item findITerm Q] getNet]
+    } else {
+      incr length
+      set net [[$item findITerm QN] getNet]
+    }
+    if {$net eq "NULL" || $length > $scan_flops} {
+      fail "chain $chain breaks after $length flops"
+      break
+    }
+  }
+  if {$ended ne ""} {
+    if {$ended ne "scan_out\[$chain\]"} {
+      fail "chain $chain ends on $ended"
+    }
+    lappend lengths $length
+    incr chained $length
+    pass "chain $chain: $length flops, $latches lockup latches, ends on $ended"
+  }
+}
+if {[llength $lengths] == 8} {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set message "chains hold $chained of $scan_flops scan flops, $shortest to $longest long (within 10%)"
+  if {$chained == $scan_flops && $longest <= 1.1 * $shortest} { pass $message } else { fail $message }
+}
+
+# Verdict
+if {$failures} {
+  puts "check_floorplan: FAIL ($failures misses)"
+  exit 1
+}
+puts "check_floorplan: PASS"
+exit 0

@@ -1,0 +1,70 @@
+# Corydon-NLE sign-off configuration
+
+include = "signoff/corydon_nle.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/base/results/asap7/corydon_nle/base/1_2_yosys.v"
+odb = "build/flow/base/results/asap7/corydon_nle/base/6_final.odb"
+gds = "build/flow/base/results/asap7/corydon_nle/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/corydon_nle_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/corydon_nle_shift.sdc"]
+
+# Kit macros with project simulation models
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.v"]
+
+# Scan added by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement; scan_en selects shift and is 0 in functional mode"
+
+# Resets and the register-port crossing
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "outside resets, each taken through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both resets inactive while it shifts, and the scan chains change clock only through a lockup latch"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.cfg_request*", "u_regport.core_acknowledge*", "u_regport.cfg_active*", "u_regport.core_active*"]
+reason = "four-phase request and acknowledge, and the active flag of each side, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.cmd_we*", "u_regport.cmd_addr*", "u_regport.cmd_wdata*", "u_regport.held_rdata*"]
+reason = "the request's write flag, address and data and the read data are loaded only on a handshake step and read only after the synchronized request or acknowledge"
+
+# Power workload
+[power]
+workload = "test=workload"
