@@ -36,7 +36,7 @@ column names the test or run that now covers the case. Bench tests are runs of
      - Each beat carries its beat index and the burst's sequence number. A
        record whose beat 0 was accepted is always completed, except by
        ``rst_n``.
-     - bench ``result_link``: ``res_ready`` held low in each beat of a
+     - bench ``link``: ``res_ready`` held low in each beat of a
        record, ``rst_n`` asserted mid-record
    * - DR-3
      - The core held the acknowledge and the read data. ``rst_n`` cleared
@@ -46,7 +46,7 @@ column names the test or run that now covers the case. Bench tests are runs of
      - The held data registers in both directions have no reset and load
        only on a handshake step. Only the request, the acknowledge and the
        synchronizers are reset.
-     - bench ``reset_core``: ``rst_n`` asserted in each ``cfg_clk`` cycle of
+     - bench ``handshake``: ``rst_n`` asserted in each ``cfg_clk`` cycle of
        a read and of a write
    * - DR-4
      - With both resets at their minimum length from a random start, the
@@ -57,8 +57,8 @@ column names the test or run that now covers the case. Bench tests are runs of
        flag, seen through the core's own synchronizer, is set. Each reset's
        minimum length (20 ns) covers both synchronizers and one edge through
        every gate.
-     - bench ``reset_both``: both resets together at minimum length from
-       random starts, then an access in the first cycle after release;
+     - benches ``handshake`` and ``resets``: both resets together at
+       minimum length from random starts, then an access in the first cycle after release;
        gate-level runs of sign-off start from random states
    * - DR-5
      - A valid bit per history entry widened every read port to 9 bits
@@ -68,7 +68,7 @@ column names the test or run that now covers the case. Bench tests are runs of
      - minor
      - The history stores 8 bits only. Each lane zeroes a triplet whose
        absolute indices fall outside 0 to N-1.
-     - bench ``short_bursts``: bursts of 1, 4, 8 and 256 beats after a burst
+     - bench ``lengths``: bursts of 1, 4, 8 and 256 beats after a burst
        of different data, with terms that reach past both ends
    * - DR-6
      - A 1,024-symbol burst takes 1,025 periods plus fill and capture (about
@@ -109,7 +109,10 @@ column names the test or run that now covers the case. Bench tests are runs of
      - No pin drives a gate enable or passes through logic before its first
        flip-flop. The capture registers are gated by the registered capture
        flag.
-     - placed timing of the ingress paths, reported in each run record
+     - placed timing of the ingress paths, reported in each run record.
+       Still open: the synchronous reset of the ``ing_valid`` capture
+       flip-flop puts one AND2 ahead of it in the netlist (run r02, ingress
+       slack +217 ps at SS after placement)
    * - DR-11
      - The 1.5 aspect was applied to the core, so a core margin made the die
        about 1.46 to 1.48.

@@ -263,7 +263,12 @@ Floorplan
 ---------
 
 The die is W by 1.5W, derived from the synthesized area at 48% utilization of
-the core. The data flows from west to east.
+the core. The first synthesis at four lanes gave 6,877 um² of standard cells
+and 3,055 um² of macro outlines, 9,932 um² in all (run r01). At 48% that needs
+a core of 20,690 um², and with a 2.16 um margin on each side the die is
+121.5 by 182.25 um with a core of 117.18 by 177.93 um. The floorplan hook
+computes these figures from the netlist, so they follow the RTL. The data
+flows from west to east.
 
 * The ingress capture registers sit against the west pins, because only about
   235 ps remain from pin to first flip-flop after the input delay, the
@@ -279,7 +284,10 @@ the core. The data flows from west to east.
   near their pins.
 
 The power grid uses M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps with
-the supply pins on M9. Signals route on M2 to M7.
+the supply pins on M9. M6 and M8 both run horizontally, and the grid generator
+cuts no via between parallel straps, so narrow M7 straps (0.544 um, one pair
+every 21.6 um, about 5% of the M7 tracks) join them. Signals route on M2 to
+M7.
 
 Budgets
 -------
