@@ -1,0 +1,37 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing
+figures are at SS (0.63 V, 100 C) with 5% OCV and 25 ps of setup
+uncertainty; area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+   * - r01
+     - add9498
+     - synthesis, 53,333 cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6,882
+   * - r02
+     - af8b777
+     - detailed placement, 54,530 cells
+     - +0.6
+     - 0
+     - -14.4 (no tree)
+     - 
+     - 
+     - 7,297
