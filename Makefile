@@ -12,7 +12,7 @@ BENCH_FILES := tb/cells/ICGx1_ASAP7_75t_L.v $(wildcard tb/macros/*.v) model/nle_
 TESTS := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "").split()[0] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 SEED ?= 1
 
-.PHONY: all bench lint test ci-bench ci-place ci-early ci-floorplan signoff signoff-run scripts-check views clean
+.PHONY: all bench lint test ci-bench ci-place ci-early ci-floorplan signoff scripts-check views clean
 
 all: bench
 
@@ -30,8 +30,8 @@ bench: $(BUILD)/bench/obj/Vcorydon_nle_tb
 	@status=0; \
 	for test in $(TESTS); do \
 	  echo "bench: $$test"; \
-	  if ! $(BUILD)/bench/obj/Vcorydon_nle_tb +test=$$test +seed=$(SEED) +period_ns=0.889 >$(BUILD)/bench/$$test.log 2>&1 \
-	     || [ "$$(tail -n 1 $(BUILD)/bench/$$test.log)" != "BENCH PASS" ]; then \
+	  if ! $(BUILD)/bench/obj/Vcorydon_nle_tb +test=$$test +seed=$(SEED) +period_ns=0.889 >$(BUILD)/bench/$$test.log 2>$(BUILD)/bench/$$test.err \
+	     || [ "$$(grep -v "^- " $(BUILD)/bench/$$test.log | tail -n 1)" != "BENCH PASS" ]; then \
 	    echo "bench: $$test FAILED, see $(BUILD)/bench/$$test.log"; status=1; \
 	  fi; \
 	done; \
@@ -45,7 +45,7 @@ PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 test: ci-bench ci-place ci-early ci-floorplan
 
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench
 
 ci-place: place
 
@@ -57,3 +57,34 @@ ci-floorplan: ci-place
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Full sign-off from a clean checkout: flow to GDS, the sign-off command and
+# the project's own checks
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_SDC := $(FLOW_RESULTS)/6_final.sdc
+CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
+VIEWS := $(BUILD)/views
+
+signoff: final
+	@status=0; \
+	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/corydon_nle || status=1; \
+	$(MAKE) --no-print-directory scripts-check || status=1; \
+	exit $$status
+
+scripts-check:
+	@status=0; \
+	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/slvt_share.tcl || status=1; \
+	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/history_ports.tcl || status=1; \
+	ODB=$(CTS_ODB) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	scripts/xcheck.sh || status=1; \
+	scripts/xcheck.sh --netlist $(FLOW_RESULTS)/1_2_yosys.v || status=1; \
+	scripts/scan_shift.sh $(FINAL_ODB) || status=1; \
+	exit $$status
+
+# Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
+views: final
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/corydon_nle.gds
+	ODB=$(FINAL_ODB) SDC=$(FINAL_SDC) CORNER=slow OUT=$(VIEWS) openroad -exit -no_init flow/views.tcl
+	ODB=$(FINAL_ODB) SDC=$(FINAL_SDC) CORNER=fast OUT=$(VIEWS) openroad -exit -no_init flow/views.tcl

@@ -13,11 +13,17 @@ set -euo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root"
 
+verdict=""
 fail() {
   echo "scan_shift: $*" >&2
+  verdict=fail
   echo "SCAN FAIL"
   exit 1
 }
+
+# Fail on any command that stops the script without a verdict
+trap 'status=$?; if [ $status -ne 0 ] && [ -z "$verdict" ]; then
+  echo "scan_shift: stopped with status $status" >&2; echo "SCAN FAIL"; fi' EXIT
 
 # Arguments
 odb="$root/build/flow/base/results/asap7/corydon_nle/base/3_place.odb"
@@ -164,6 +170,7 @@ if {$::env(SCAN_NETLIST) ne ""} {
   puts "scan_shift: wrote $::env(SCAN_NETLIST)"
 }
 EOF
+
 # Copy the database first, so that a flow run started meanwhile can't
 # change it under the trace.
 echo "scan_shift: tracing the chains in $odb"
@@ -175,7 +182,7 @@ SCAN_ODB="$out/placed.odb" SCAN_CHAINS="$out/chains.txt" SCAN_NETLIST="$written"
   openroad -exit -no_init -no_splash -threads 1 "$out/trace_chains.tcl" >"$out/trace.log" 2>&1 \
   || { grep '^scan_shift:' "$out/trace.log" >&2 || true; fail "chain trace failed, see $out/trace.log"; }
 grep '^scan_shift:' "$out/trace.log" || true
-[ "$(wc -l <"$out/chains.txt")" -eq 8 ] || fail "the trace did not give eight chains, see $out/trace.log"
+[ -f "$out/chains.txt" ] && [ "$(wc -l <"$out/chains.txt")" -eq 8 ] || fail "the trace did not give eight chains, see $out/trace.log"
 if [ -z "$netlist" ]; then
   netlist="$written"
   [ -f "$netlist" ] || fail "openroad wrote no netlist, see $out/trace.log"
@@ -183,11 +190,11 @@ fi
 echo "scan_shift: simulating $netlist"
 
 # Make the cell models from the Liberty functions
-# Only the corners' functions are read, so the typical libraries serve. The
-# clock gate has a state table that read_liberty leaves out, so its model
-# comes from tb/cells and is renamed for each threshold flavour.
+# A cell's function is the same at every corner, so the typical libraries
+# serve. read_liberty leaves out the clock gate, whose Liberty gives a state
+# table, so its model comes from tb/cells, renamed for each threshold flavour.
 library="$FLOW_HOME/platforms/asap7/lib/NLDM"
-flavours=$(grep -oE '_ASAP7_75t_(R|L|SL)\b' "$netlist" | sort -u | sed 's/.*_//')
+flavours=$(grep -oE '_ASAP7_75t_(R|L|SL)\b' "$netlist" | sort -u | sed 's/.*_//' || true)
 [ -n "$flavours" ] || fail "no ASAP7 cells in $netlist"
 libraries=()
 gate_models=()
@@ -198,7 +205,7 @@ for flavour in $flavours; do
     SL) threshold=SLVT ;;
   esac
   for group in AO INVBUF OA SIMPLE SEQ; do
-    file=$(ls "$library"/asap7sc7p5t_${group}_${threshold}_TT_nldm_*.lib* 2>/dev/null | sort | head -1)
+    file=$(ls "$library"/asap7sc7p5t_${group}_${threshold}_TT_nldm_*.lib* 2>/dev/null | sort | head -1 || true)
     [ -n "$file" ] || fail "no $group Liberty for $threshold in $library"
     libraries+=("$file")
   done
@@ -237,6 +244,7 @@ set -o pipefail
 echo "scan_shift: simulated in $((SECONDS - start)) s"
 [ "$simulator" -eq 0 ] || fail "the simulator exited with $simulator, see $out/sim.log"
 if grep -q '^SCAN FAIL' "$out/sim.log"; then
+  verdict=fail
   exit 1
 fi
 grep -q '^SCAN PASS' "$out/sim.log" || fail "no SCAN PASS line in $out/sim.log"
