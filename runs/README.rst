@@ -20,11 +20,11 @@ uncertainty; area is the standard-cell area.
    * - r01
      - add9498
      - synthesis, 53,333 cells
-     - 
-     - 
-     - 
-     - 
-     - 
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - 6,882
    * - r02
      - af8b777
@@ -32,6 +32,6 @@ uncertainty; area is the standard-cell area.
      - +0.6
      - 0
      - -14.4 (no tree)
-     - 
-     - 
+     - n/a
+     - n/a
      - 7,297
