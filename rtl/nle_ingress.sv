@@ -35,16 +35,27 @@ module nle_ingress (
   );
 
   // Capture registers at the pins
+  logic         pin_valid;
+  logic         ingress_live;
   logic         beat_valid;
   logic         beat_last;
   logic [159:0] beat_data;
 
+  // Keep the pin register free of reset logic, so nothing stands between
+  // ing_valid and its flip-flop. A beat taken in the last reset cycle is
+  // masked by the registered reset instead.
+  always_ff @(posedge clk) begin
+    pin_valid <= ing_valid;
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
-      beat_valid <= 1'b0;
+      ingress_live <= 1'b0;
     else
-      beat_valid <= ing_valid;
+      ingress_live <= 1'b1;
   end
+
+  assign beat_valid = pin_valid & ingress_live;
 
   always_ff @(posedge capture_clk) begin
     beat_last <= ing_last;

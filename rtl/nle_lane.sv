@@ -44,7 +44,7 @@ module nle_lane
 );
 
   localparam int ENTRIES = (TERMS + LANES - 1) / LANES;
-  localparam int LAST_STAGE = 11;
+  localparam int LAST_STAGE = 12;
   localparam int BOUND_W = OFFSET_W + 1;
   localparam int EST_PROD_W = 19;
   localparam int CORR_PROD_W = 17;
@@ -494,13 +494,20 @@ module nle_lane
     acc_im_c10 <= read_word_c9[A_IM_LSB +: ACC_W];
   end
 
-  // c10: estimate term sums
-  logic signed [EST_PROD_W-1:0] est_term_re_c11;
-  logic signed [EST_PROD_W-1:0] est_term_im_c11;
+  // c10: resolve each product, c11: estimate term sums
+  logic [EST_PROD_W-1:0] est_product_c11 [4];
+  logic signed [EST_PROD_W-1:0] est_term_re_c12;
+  logic signed [EST_PROD_W-1:0] est_term_im_c12;
 
   always_ff @(posedge lane_clk) begin
-    est_term_re_c11 <= est_sum_row[0] + est_carry_row[0] + est_sum_row[1] + est_carry_row[1];
-    est_term_im_c11 <= est_sum_row[2] + est_carry_row[2] + est_sum_row[3] + est_carry_row[3];
+    for (int p = 0; p < 4; p++) begin
+      est_product_c11[p] <= est_sum_row[p] + est_carry_row[p];
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    est_term_re_c12 <= est_product_c11[0] + est_product_c11[1];
+    est_term_im_c12 <= est_product_c11[2] + est_product_c11[3];
   end
 
   // c10: saturating accumulate or overwrite
@@ -562,7 +569,7 @@ module nle_lane
     end
   end
 
-  // c11: estimate accumulation over the half period
+  // c12: estimate accumulation over the half period
   logic signed [LANE_EST_W-1:0] est_running_re;
   logic signed [LANE_EST_W-1:0] est_running_im;
   logic signed [LANE_EST_W-1:0] est_next_re;
@@ -570,25 +577,25 @@ module nle_lane
   logic                         half_start;
   logic                         half_end;
 
-  assign half_start = control[11].entry == '0;
-  assign half_end = control[11].entry == ENTRY_W'(ENTRIES - 1);
-  assign est_next_re = (half_start ? '0 : est_running_re) + LANE_EST_W'(est_term_re_c11);
-  assign est_next_im = (half_start ? '0 : est_running_im) + LANE_EST_W'(est_term_im_c11);
+  assign half_start = control[12].entry == '0;
+  assign half_end = control[12].entry == ENTRY_W'(ENTRIES - 1);
+  assign est_next_re = (half_start ? '0 : est_running_re) + LANE_EST_W'(est_term_re_c12);
+  assign est_next_im = (half_start ? '0 : est_running_im) + LANE_EST_W'(est_term_im_c12);
 
   always_ff @(posedge lane_clk) begin
-    if (control[11].valid) begin
+    if (control[12].valid) begin
       est_running_re <= est_next_re;
       est_running_im <= est_next_im;
     end
-    if (control[11].valid && control[11].est_on && half_end) begin
+    if (control[12].valid && control[12].est_on && half_end) begin
       est_re <= est_next_re;
       est_im <= est_next_im;
-      est_pol <= control[11].pol;
+      est_pol <= control[12].pol;
     end
     if (rst) begin
       est_valid <= 1'b0;
     end else begin
-      est_valid <= control[11].valid && control[11].est_on && half_end;
+      est_valid <= control[12].valid && control[12].est_on && half_end;
     end
   end
 

@@ -29,7 +29,7 @@ module nle_sum
   localparam int LOW_LANES = LANES / 2;
   localparam int EST_SQUARE_W = 2 * EST_W - 1;
   localparam int RES_SQUARE_W = 2 * RES_W - 2;
-  localparam int STAGES = 6;
+  localparam int STAGES = 7;
 
   // Stage valid flags
   logic [STAGES:1] valid;
@@ -111,6 +111,8 @@ module nle_sum
     logic [ERR_W-1:0]                 error;
     logic [RES_W-1:0]                 residual_next;
     logic [RES_W-1:0]                 residual;
+    logic [EST_W-1:0]                 est_operand;
+    logic [RES_W-1:0]                 res_operand;
     logic [EST_SQUARE_W-1:0]          est_square;
     logic [RES_SQUARE_W-1:0]          res_square;
 
@@ -170,12 +172,17 @@ module nle_sum
       res_y[c] <= residual_next;
     end
 
-    // Square the estimate and the residual
+    // Register the operands, then square the estimate and the residual
     assign residual = pol[4] ? res_y[c] : res_x[c];
 
     always_ff @(posedge pipe_clk) begin
-      est_square <= EST_SQUARE_W'($signed(estimate) * $signed(estimate));
-      res_square <= RES_SQUARE_W'($signed(residual) * $signed(residual));
+      est_operand <= estimate;
+      res_operand <= residual;
+    end
+
+    always_ff @(posedge pipe_clk) begin
+      est_square <= EST_SQUARE_W'($signed(est_operand) * $signed(est_operand));
+      res_square <= RES_SQUARE_W'($signed(res_operand) * $signed(res_operand));
     end
 
     assign est_square_sum[c] = {1'b0, est_square};
@@ -205,24 +212,55 @@ module nle_sum
     res_energy <= res_square_sum[0] + res_square_sum[1];
   end
 
-  // Accumulate both powers over the burst
-  logic power_clk;
+  // Accumulate both powers over the burst in two halves. The carry out of
+  // the low half is added to the high half one cycle later, so the sums are
+  // exact one cycle after the last symbol, long before the record is formed.
+  localparam int POWER_LOW_W = POWER_W / 2;
+  localparam int POWER_HIGH_W = POWER_W - POWER_LOW_W;
+
+  logic                    power_accumulate;
+  logic [POWER_LOW_W:0]    est_low_sum;
+  logic [POWER_LOW_W:0]    res_low_sum;
+  logic [POWER_LOW_W-1:0]  est_low;
+  logic [POWER_LOW_W-1:0]  res_low;
+  logic [POWER_HIGH_W-1:0] est_high;
+  logic [POWER_HIGH_W-1:0] res_high;
+  logic                    est_carry;
+  logic                    res_carry;
+  logic                    power_clk;
+
+  assign power_accumulate = valid[STAGES];
+  assign est_low_sum = (POWER_LOW_W+1)'(est_low) + (POWER_LOW_W+1)'(est_energy);
+  assign res_low_sum = (POWER_LOW_W+1)'(res_low) + (POWER_LOW_W+1)'(res_energy);
 
   nle_clock_gate u_power_gate (
     .clk         (clk),
-    .enable      (valid[STAGES] | burst_start | rst),
+    .enable      (power_accumulate | est_carry | res_carry | burst_start | rst),
     .test_enable (scan_en),
     .gated_clk   (power_clk)
   );
 
   always_ff @(posedge power_clk) begin
     if (rst || burst_start) begin
-      est_power <= '0;
-      res_power <= '0;
+      est_low <= '0;
+      res_low <= '0;
+      est_high <= '0;
+      res_high <= '0;
+      est_carry <= 1'b0;
+      res_carry <= 1'b0;
     end else begin
-      est_power <= est_power + POWER_W'(est_energy);
-      res_power <= res_power + POWER_W'(res_energy);
+      if (power_accumulate) begin
+        est_low <= est_low_sum[POWER_LOW_W-1:0];
+        res_low <= res_low_sum[POWER_LOW_W-1:0];
+      end
+      est_carry <= power_accumulate & est_low_sum[POWER_LOW_W];
+      res_carry <= power_accumulate & res_low_sum[POWER_LOW_W];
+      est_high <= est_high + POWER_HIGH_W'(est_carry);
+      res_high <= res_high + POWER_HIGH_W'(res_carry);
     end
   end
+
+  assign est_power = {est_high, est_low};
+  assign res_power = {res_high, res_low};
 
 endmodule
