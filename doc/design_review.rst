@@ -110,9 +110,9 @@ column names the test or run that now covers the case. Bench tests are runs of
        flip-flop. The capture registers are gated by the registered capture
        flag.
      - placed timing of the ingress paths, reported in each run record.
-       Still open: the synchronous reset of the ``ing_valid`` capture
-       flip-flop puts one AND2 ahead of it in the netlist (run r02, ingress
-       slack +217 ps at SS after placement)
+       Run r02 found the synchronous reset of the ``ing_valid`` register
+       ahead of its flip-flop as an AND2. That register has no reset since
+       run r03, and a registered reset masks it instead
    * - DR-11
      - The 1.5 aspect was applied to the core, so a core margin made the die
        about 1.46 to 1.48.
