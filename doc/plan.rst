@@ -249,6 +249,30 @@ accumulator macro, the history read registers of each lane, the ingress
 capture registers and the power accumulators. Every gate is open while its
 domain's reset is asserted, so the synchronous resets take effect.
 
+Clock trees
+~~~~~~~~~~~
+
+Each tree starts at its pin on the south edge and is built from LVT BUFx12
+and BUFx8 buffers only, so every leaf sees the same cell family and the tree
+has no inverters. The tree builder estimates clock wires with the M5
+resistance, because the kit's default clock wire value is close to M2 and
+overstates the insertion delay of a tree that is routed on M4 to M7. The 79
+clock gates are sinks of the root tree, and a subtree is balanced behind each
+of them. The lane gates drive about 1,000 registers each, the history entry
+gates a few each.
+
+The ten SRAM clock pins are taken off their nets before the tree is built,
+because the tree builder would otherwise put them on a macro tree of their
+own whose arrival differs from that of the registers that feed them. After
+the tree, each macro gets a buffer of its own beside its clock pin, driven
+from the level above the leaves of its clock (``clk``, or the lane gate for
+an accumulator macro).
+
+Port registers must arrive within 5% of the period or 30 ps of the mean
+register arrival. After the tree the constraints are read again with the
+clock propagated, so port delays count from that mean, and timing is
+repaired for setup at SS and for hold at SS and FF with a 15 ps hold margin.
+
 Test
 ----
 
