@@ -48,3 +48,19 @@ in the last reset cycle instead.
      - 122.04 by 183.06 um
 
 All ten bench runs pass on the new RTL and ``symbol_cycles`` stays 128.
+
+``signoff run --only lock,design,bench,coverage,mutants`` on this RTL passed
+every check. Two mutants survived, and neither can change an output:
+
+.. code-block:: text
+
+   survivor 98 (control): rtl/nle_sum.sv:244: bit 9 of the value after 'if (rst || burst_start) begin' stuck at 0, in the logic of u_sum.est_high
+   survivor 108 (control): rtl/nle_sequencer.sv:361: u_sequencer.at_err_select stuck at 1 as the condition of 'err_word <= err_buffer_word[32 * ctl_period[1:0] +: 32];'
+
+Survivor 98 holds bit 29 of the estimate power at 0. A burst of 1,024
+symbols gives at most 1,024 · 2 · 2 · 128² = 2^26 of estimate power, so that
+bit is never set. Survivor 108 reloads the error word every cycle instead of
+once a period. The sum unit takes the word only in the cycle after the select,
+when it holds the same value in both cases. The check's own proof did not
+finish on either, so they stand as survivors, and no bench test can reach
+them.
