@@ -1,6 +1,7 @@
 # Corydon-NLE physical flow targets
 
 FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 8
 FLOW_CONFIG := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))config.mk)
 FLOW_WORK := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)/build/flow/base
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/corydon_nle/base
@@ -14,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=base \
-  NUM_CORES=8
+  NUM_CORES=$(FLOW_CORES)
 
 .PHONY: synth floorplan place cts route final flow-clean
 
