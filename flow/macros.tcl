@@ -81,7 +81,9 @@ foreach inst [macros_of fakeregfile_128x64] {
 # sequencer's schedule registers
 set schedule [macros_of fakeram7_64x28]
 lassign [macro_size [lindex $schedule 0]] schedule_width schedule_height
-set schedule_channel 10.0
+# Leave half a micron over the 10 um keep-out, because placement snaps each
+# macro to the site grid.
+set schedule_channel 10.5
 set schedule_left [expr {$core_left + 0.45 * ($core_right - $core_left) - $schedule_width - $schedule_channel / 2.0}]
 put_macro [lindex $schedule 0] $schedule_left $core_bottom MY
 put_macro [lindex $schedule 1] [expr {$schedule_left + $schedule_width + $schedule_channel}] $core_bottom R0

@@ -159,6 +159,31 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# Every supply pin of every cell and macro on VDD or VSS
+set unconnected {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} {
+      continue
+    }
+    incr supply_pins
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {$supply_pins == 0} {
+  fail "no supply pins found on any cell"
+} elseif {[llength $unconnected]} {
+  fail "[llength $unconnected] of $supply_pins supply pins not on their supply, first [lindex $unconnected 0]"
+} else {
+  pass "$supply_pins supply pins on VDD or VSS"
+}
+
 # Macros inside the core, legally turned, with halos and free pin edges
 set halo 2.0
 set pin_clearance 10.0
