@@ -57,8 +57,8 @@ reason = "the tester holds both resets inactive while it shifts, and the scan ch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regport.cfg_request*", "u_regport.core_acknowledge*", "u_regport.cfg_active*", "u_regport.core_active*"]
-reason = "four-phase request and acknowledge, and the active flag of each side, each into a two-flop synchronizer"
+from = ["u_regport.cfg_request*", "u_regport.core_acknowledge*", "u_regport.cfg_active*", "u_regport.core_active*", "u_ingress.ingress_live*"]
+reason = "four-phase request and acknowledge, and the active flag of each side, each into a two-flop synchronizer; synthesis merges the core active flag with the ingress registered reset (u_ingress.ingress_live), which is the same register"
 
 [[crossing]]
 scheme = "qualified"
