@@ -35,3 +35,30 @@ uncertainty; area is the standard-cell area.
      - n/a
      - n/a
      - 7,297
+   * - r03
+     - a5d5839
+     - detailed placement, 54,877 cells
+     - +27.7
+     - 0
+     - -14.7 (no tree)
+     - n/a
+     - n/a
+     - 7,420
+   * - r04
+     - a5d5839
+     - clock trees, 60,000 cells
+     - +4.9
+     - 0
+     - +11.5
+     - n/a
+     - n/a
+     - about 8,180
+   * - r04
+     - a5d5839
+     - global route, 63,016 cells
+     - +3.2
+     - 0
+     - +14.9
+     - 0
+     - n/a
+     - 8,184
