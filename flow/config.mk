@@ -14,6 +14,9 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
   nle_regport.sv nle_regmap.sv nle_result.sv nle_ingress.sv nle_history.sv \
   nle_booth_mul.sv nle_lane.sv nle_sum.sv nle_sequencer.sv corydon_nle.sv)
 export SDC_FILE = $(PROJECT_DIR)/constraints/corydon_nle_func.sdc
+# The flow unsets SDC_FILE after synthesis, and the clock tree step reads the
+# constraints again under this name.
+export CORYDON_SDC = $(PROJECT_DIR)/constraints/corydon_nle_func.sdc
 
 # Macros
 MACROS = fakeram7_256x32 fakeram_256x128 fakeregfile_128x64 fakeram7_64x28
@@ -56,8 +59,18 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 
 # Signals on M2 to M7, supplies above
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# Routing and finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+export GDS_ALLOW_EMPTY = fake.*

@@ -46,13 +46,13 @@ uncertainty; area is the standard-cell area.
      - 7,420
    * - r04
      - a5d5839
-     - clock trees, 60,000 cells
+     - clock trees, 62,637 cells after repair
      - +4.9
      - 0
      - +11.5
      - n/a
      - n/a
-     - about 8,180
+     - 7,693 before repair
    * - r04
      - a5d5839
      - global route, 63,016 cells
