@@ -50,20 +50,30 @@ modes = ["func"]
 reason = "outside resets, each taken through a two-flop synchronizer in its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "the tester holds both resets inactive while it shifts, and the scan chains change clock only through a lockup latch"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["u_regport.cfg_request*", "u_regport.core_acknowledge*", "u_regport.cfg_active*", "u_regport.core_active*", "u_ingress.ingress_live*"]
+from = ["u_regport.cfg_request*", "u_regport.core_acknowledge*", "u_regport.cfg_active*", "u_ingress.ingress_live*"]
 reason = "four-phase request and acknowledge, and the active flag of each side, each into a two-flop synchronizer; synthesis merges the core active flag with the ingress registered reset (u_ingress.ingress_live), which is the same register"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.cmd_we*", "u_regport.cmd_addr*", "u_regport.cmd_wdata*", "u_regport.held_rdata*"]
 reason = "the request's write flag, address and data and the read data are loaded only on a handshake step and read only after the synchronized request or acknowledge"
+
+# Cells and ports that the structure check asks about
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "DLLx1 lockup latch where scan chain 7 passes from the clk registers to the cfg_clk registers"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[40]", "res_data[41]", "res_data[42]", "res_data[43]", "res_data[44]", "res_data[45]", "res_data[46]", "res_data[47]", "res_data[48]", "res_data[49]", "res_data[50]", "res_data[51]", "res_data[52]", "res_data[53]"]
+reason = "result payload bits above the 40-bit power sums are unused in every beat and are 0 (interface, result record)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register or window word has a field above bit 25 (interface, register map), so writes ignore bits 31 to 26"
 
 # Power workload
 [power]
