@@ -78,7 +78,8 @@ Project checks
      - ``clk`` insertion 347 to 456 ps, register skew 85 ps, port registers
        within 44.4 ps of the mean; ``cfg_clk`` skew 1.7 ps
    * - ``scripts/scan_shift.sh``
-     - PASS on the placed database (r03); not run on the routed netlist
+     - SCAN PASS on the routed netlist: chains of 806 to 807 flip-flops, as
+       traced, chain 7 with its lockup latch
    * - ``scripts/xcheck.sh``
      - PASS on the RTL; FAIL on the synthesized netlist (``res_data``
        unknown in the record beats, control outputs known)
