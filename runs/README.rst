@@ -62,3 +62,21 @@ uncertainty; area is the standard-cell area.
      - 0
      - n/a
      - 8,184
+   * - r04
+     - a5d5839
+     - detailed route and GDS, 63,016 cells
+     - +26.2
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 8,184
+   * - r05
+     - a5d5839
+     - whole sign-off of r04: 23 checks pass, electrical, ir and rtl fail
+     - met
+     - 0
+     - met
+     - n/a
+     - pass
+     - 8,184
