@@ -89,3 +89,11 @@ The routed layout:
 .. image:: routed.png
    :width: 200
    :alt: routed corydon_nle
+
+Hand-off views
+--------------
+
+``flow/views.tcl`` ran on the r04 database once for each corner, in a
+session of its own, and wrote the LEF, the netlist, the SDC, and the SPEF and
+Liberty timing model at SS and at FF. ``make views`` runs the same two
+sessions and copies the GDS beside them; the make target itself was not run.
