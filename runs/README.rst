@@ -5,6 +5,11 @@ Each run that decided something has a record beside this table. Timing
 figures are at SS (0.63 V, 100 C) with 5% OCV and 25 ps of setup
 uncertainty; area is the standard-cell area.
 
+``signoff.csv`` is written by ``signoff run signoff/corydon_nle.toml
+--record`` and holds the figures of run r05. The pictures are the flow's own
+report images and an OpenROAD screenshot, scaled down with ImageMagick
+``convert -resize 300x -colors 32``.
+
 .. list-table::
    :header-rows: 1
 

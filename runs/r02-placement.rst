@@ -52,7 +52,7 @@ The worst setup paths are inside RTL units, with 18 to 20 cells each:
    4.8 ps  19  g_lane[3].u_lane.u_est_im_im.sum_row[1] -> g_lane[3].u_lane.est_term_re_c11[18]
    5.0 ps  18  u_sum.est_energy[0] -> u_sum.est_power[39]
 
-They meet the issue's placement target (no worse than -45 ps) with little
+They meet the placement target (no worse than -45 ps, 5% of the period) with little
 margin, and the clock tree's skew can take them either way. They are the
 first candidates for another register stage if the routed design misses.
 
