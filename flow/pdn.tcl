@@ -18,12 +18,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Straps on M7, M8 and M9, one pair every 21.6 um on M7 and M8
+# Straps on M7, M8 and M9, one pair every 10.8 um on each
 # M6 and M8 both run horizontally and pdngen cuts no via between parallel
-# straps, so sparse M7 straps carry the stacks from M6 to M8. They take about
-# 5% of the M7 tracks.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.0
+# straps, so M7 straps carry the stacks from M6 to M8. They take about 10% of
+# the M7 tracks. A pair every 21.6 um on M7 and M8 left the south rows and the
+# east accumulator macros 5% below the supply in static IR analysis.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 
 # Connections

@@ -65,9 +65,12 @@ Project checks
    * - Script
      - Result on the routed design
    * - ``scripts/check_floorplan.tcl``
-     - FAIL: the schedule macros stand 9.99 um apart, against 10 um. Every
-       other item passes: die 122.04 by 183.06 um (aspect 1.5000),
-       synthesized area 47.7% of the core, 279,342 supply pins connected
+     - FAIL: the schedule macros stand 9.99 um apart, against 10 um. The
+       script then stops with an error at its signal-layer check (an odb
+       wire method that does not exist), so the layer and scan-chain items
+       did not run on the routed database. The items before it pass: die
+       122.04 by 183.06 um (aspect 1.5000), synthesized area 47.7% of the
+       core, 279,342 supply pins connected
    * - ``scripts/slvt_share.tcl``
      - PASS: 296 SLVT cells, 0.21% of the cells with fill
    * - ``scripts/history_ports.tcl``
@@ -97,3 +100,15 @@ Hand-off views
 session of its own, and wrote the LEF, the netlist, the SDC, and the SPEF and
 Liberty timing model at SS and at FF. ``make views`` runs the same two
 sessions and copies the GDS beside them; the make target itself was not run.
+
+Power grid for the next layout
+------------------------------
+
+The flow's static IR analysis, rerun on the routed database with M7 and M8
+straps at a 10.8 um pitch in place of 21.6 um, gave 3.50% on VDD and 2.76%
+on VSS, against 6.44% and 4.91% with the grid as routed. That analysis reads
+higher than sign-off's, so the new grid is expected to come close to the 3%
+limit, but sign-off has not judged it. ``flow/pdn.tcl`` now builds it, and
+it takes effect at the next floorplan. An ECO that rebuilt the grid on the
+routed database failed in detailed routing (a segmentation fault after
+about 860,000 violations in the first pass) and is not kept.
