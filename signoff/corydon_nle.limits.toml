@@ -91,3 +91,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 128
+
+# Outline at RTL freeze: W by 1.5W at 48% of the core, 122.04 by 183.06 um
+[[goal]]
+figure = "die_area_um2"
+max = 22341
