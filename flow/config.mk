@@ -2,6 +2,8 @@
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+# Hook scripts find the ones they source here
+export CORYDON_FLOW = $(FLOW_DIR)
 
 export DESIGN_NAME = corydon_nle
 export DESIGN_NICKNAME = corydon_nle
@@ -34,7 +36,9 @@ export CORNER = WC
 export SYNTH_HDL_FRONTEND = slang
 export ABC_CLOCK_PERIOD_IN_PS = 889
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# No state machine recoding, so the registers keep the RTL's encoding
+export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_names.tcl
 export SYNTH_HIERARCHICAL = 0
 
 # Timing corners for every OpenROAD step
@@ -59,7 +63,13 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 15
+# Hold at global route read 14.9 ps where sign-off read 4.6 ps at FF on the
+# routed layout (runs r04, r05), so hold is repaired to 12 ps.
+export HOLD_SLACK_MARGIN = 12
+# Extracted slews came out up to 10% above the placement estimate (run r05),
+# so slew and capacitance are repaired to 80% of their limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Signals on M2 to M7, supplies above
 export MIN_ROUTING_LAYER = M2
@@ -72,5 +82,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
 # Routing and finishing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 export GDS_ALLOW_EMPTY = fake.*
