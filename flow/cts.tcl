@@ -22,10 +22,29 @@
 # whichever is larger: 44 ps on clk and 250 ps on cfg_clk. Timing repair
 # after the tree reads the SDC again, so the port delays count from the mean
 # register arrival, and then repairs setup at the slow corner and hold at
-# both corners with a 15 ps hold margin.
+# both corners with a 12 ps hold margin.
 
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5
+
+# Drive the large gated subtrees from stronger clock gates
+# An ICGx1 ahead of about 980 registers gives the subtree below it a slow
+# first edge, which the tree builder then balances against the ungated
+# registers with extra delay. Gates with more than 100 registers become
+# ICGx4, which has the same pins.
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICGx1_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net ne "NULL" && [llength [$gated_net getITerms]] > 101} {
+    $inst swapMaster $strong_gate
+    incr swapped
+  }
+}
+puts "Clock tree: $swapped clock gates with more than 100 registers swapped to ICGx4"
 
 # Take the SRAM clock pins off their nets
 # The fakeram LEFs declare their clock pins as signals, so Liberty tells

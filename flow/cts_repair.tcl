@@ -125,7 +125,9 @@ set_false_path -setup -from [get_ports scan_en]
 puts "Clock tree: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
   hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps before repair"
 
-# Repair setup and hold at both corners
+# Repair slew and capacitance with the flow's margins, then setup and hold
+# at both corners
+repair_design_helper
 repair_timing_helper
 
 # Legalize the repair buffers

@@ -1,4 +1,4 @@
-# Die and core from the synthesized area
+# Die and core
 
 # Sum the standard cells and macros of the netlist
 set block [ord::get_db_block]
@@ -16,15 +16,15 @@ foreach inst [$block getInsts] {
 }
 set synth_area [expr {$cell_area + $macro_area}]
 
-# Solve (W - 2m)(1.5W - 2m) = area / 0.48 for the die width W
-# The margin is 8 rows (40 sites) and W is rounded up to 10 sites, so the
-# core edges fall on the site grid and 1.5W on whole rows.
+# Outline of the RTL freeze
+# At the freeze (commit a5d5839) the die was solved from (W - 2m)(1.5W - 2m)
+# = area / 0.48 with 6,980 um2 of cells and 3,055 um2 of macro outlines, and
+# W rounded up to 10 sites. The outline stays fixed since, so each later
+# netlist starts at about 48% of the same core.
 set utilization 0.48
 set margin 2.16
-set core_target [expr {$synth_area / $utilization}]
-set width [expr {(5.0 * $margin + sqrt($margin * $margin + 6.0 * $core_target)) / 3.0}]
-set width [expr {ceil($width / 0.54 - 1e-9) * 0.54}]
-set height [expr {1.5 * $width}]
+set width 122.04
+set height 183.06
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \

@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_VARIANT=base \
   NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place cts route final flow-clean
+.PHONY: synth floorplan place cts route eco final flow-clean
 
 # Synthesis maps to LVT alone, then the netlist is loaded with both flavours
 synth:
@@ -36,7 +36,20 @@ cts: place
 route: cts
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" route
 
-final: route
+# Routed ECO, written over 5_route.odb (see flow/eco.tcl)
+# It runs again only when the routed database or the script is newer than
+# its own copy, 5_4_eco.odb.
+ECO_SCRIPT := $(dir $(FLOW_CONFIG))eco.tcl
+eco: route
+	@if [ ! -f $(FLOW_RESULTS)/5_4_eco.odb ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(FLOW_RESULTS)/5_4_eco.odb ] \
+	    || [ $(ECO_SCRIPT) -nt $(FLOW_RESULTS)/5_4_eco.odb ]; then \
+	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco run \
+	    && cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco.odb; \
+	else \
+	  echo "eco: 5_4_eco.odb is up to date"; \
+	fi
+
+final: eco
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish
 
 flow-clean:

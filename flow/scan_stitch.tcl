@@ -73,6 +73,45 @@ foreach inst [$block getInsts] {
 set total [expr {[llength $core_flops] + [llength $cfg_flops]}]
 puts "Scan stitch: [llength $core_flops] clk and [llength $cfg_flops] cfg_clk flops in $chain_count chains"
 
+# Order a strip half by clock gate, then by y
+# A chain that stays behind one clock gate sees only the skew inside that
+# gate's subtree, so its scan paths need fewer hold buffers. Gates with fewer
+# than 16 flops (the history entries) share one group. Groups follow the mean
+# y of their flops, and each group runs the same way as the strip half.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return other
+  }
+  if {[llength [$net getITerms]] < 17} {
+    return other
+  }
+  return [$net getName]
+}
+
+proc order_by_gate {flops descending} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [clock_group $inst] $inst
+  }
+  set keyed {}
+  dict for {name members} $groups {
+    set total 0
+    foreach inst $members {
+      incr total [lindex [location $inst] 1]
+    }
+    lappend keyed [list [expr {double($total) / [llength $members]}] $members]
+  }
+  set order [expr {$descending ? "-decreasing" : "-increasing"}]
+  set result {}
+  foreach group [lsort -real -index 0 $order $keyed] {
+    lappend result {*}[lsort $order -command {apply {{a b} {
+      expr {[lindex [location $a] 1] - [lindex [location $b] 1]}
+    }}} [lindex $group 1]]
+  }
+  return $result
+}
+
 # Cut the clk flops into strips by x
 # Each chain runs north on the west half of its strip and back south on the
 # east half, so both of its ends lie near the south scan pins. Chain 7, the
@@ -93,12 +132,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # Run north on the west half and south on the east half
   set half [expr {[llength $strip] / 2}]
-  set north [lsort -command {apply {{a b} {
-    expr {[lindex [location $a] 1] - [lindex [location $b] 1]}
-  }}} [lrange $strip 0 [expr {$half - 1}]]]
-  set south [lsort -decreasing -command {apply {{a b} {
-    expr {[lindex [location $a] 1] - [lindex [location $b] 1]}
-  }}} [lrange $strip $half end]]
+  set north [order_by_gate [lrange $strip 0 [expr {$half - 1}]] 0]
+  set south [order_by_gate [lrange $strip $half end] 1]
   lappend chains [concat $north $south]
 }
 
@@ -218,3 +253,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $port connect $previous
   puts "Scan stitch: chain $chain has [llength $members] flops, ends on [$last_flop getName]"
 }
+
+# Build the scan enable tree on the stitched flops
+source [file join $::env(CORYDON_FLOW) scan_enable_tree.tcl]

@@ -209,9 +209,16 @@ for flavour in $flavours; do
     [ -n "$file" ] || fail "no $group Liberty for $threshold in $library"
     libraries+=("$file")
   done
-  sed "s/ICGx1_ASAP7_75t_L\b/ICGx1_ASAP7_75t_$flavour/g" "$gate_model" >"$out/clock_gate_$flavour.v"
-  gate_models+=("$out/clock_gate_$flavour.v")
   echo "scan_shift: cell models for the ${threshold} flavour"
+done
+
+# Copy the clock gate model for each drive strength in the netlist
+# Every ICG size has the same function, so one model serves them all.
+gates=$(grep -oE '\bICGx[0-9a-zA-Z]+_ASAP7_75t_(R|L|SL)\b' "$netlist" | sort -u || true)
+for gate in $gates; do
+  sed "s/ICGx1_ASAP7_75t_L\b/$gate/g" "$gate_model" >"$out/clock_gate_$gate.v"
+  gate_models+=("$out/clock_gate_$gate.v")
+  echo "scan_shift: clock gate model for $gate"
 done
 yosys -q -l "$out/cells.log" -p "read_liberty -ignore_miss_func ${libraries[*]}; write_verilog -noattr $out/cells.v" \
   >/dev/null 2>&1 || fail "yosys could not read the Liberty, see $out/cells.log"
