@@ -71,9 +71,7 @@ set_output_delay {*}$cfg_reference -min 0 $register_outputs
 # checked on these paths. Scan paths between the domains start at the lockup
 # latch instead and keep their hold check.
 set cfg_launch [get_cells {u_regport.cfg_request* u_regport.cfg_active* u_regport.cmd_we* u_regport.cmd_addr* u_regport.cmd_wdata*}]
-# Synthesis merges the core's active flag with the ingress's registered reset
-# (the same register), and keeps the ingress name.
-set core_launch [get_cells {u_regport.core_acknowledge* u_ingress.ingress_live* u_regport.held_rdata*}]
+set core_launch [get_cells {u_regport.core_acknowledge* u_regport.core_active* u_regport.held_rdata*}]
 set_false_path -hold -from $cfg_launch -to [get_clocks clk]
 set_false_path -hold -from $core_launch -to [get_clocks cfg_clk]
 

@@ -52,24 +52,26 @@ module corydon_nle
   logic [31:0] cmd_wdata;
   logic        cmd_done;
   logic [31:0] cmd_rdata;
+  logic        core_active;
 
   nle_regport u_regport (
-    .clk       (clk),
-    .core_rst  (core_rst),
-    .cfg_clk   (cfg_clk),
-    .cfg_rst_n (cfg_rst_n),
-    .reg_req   (reg_req),
-    .reg_we    (reg_we),
-    .reg_addr  (reg_addr),
-    .reg_wdata (reg_wdata),
-    .reg_ack   (reg_ack),
-    .reg_rdata (reg_rdata),
-    .cmd_valid (cmd_valid),
-    .cmd_we    (cmd_we),
-    .cmd_addr  (cmd_addr),
-    .cmd_wdata (cmd_wdata),
-    .cmd_done  (cmd_done),
-    .cmd_rdata (cmd_rdata)
+    .clk         (clk),
+    .core_rst    (core_rst),
+    .cfg_clk     (cfg_clk),
+    .cfg_rst_n   (cfg_rst_n),
+    .reg_req     (reg_req),
+    .reg_we      (reg_we),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .cmd_valid   (cmd_valid),
+    .cmd_we      (cmd_we),
+    .cmd_addr    (cmd_addr),
+    .cmd_wdata   (cmd_wdata),
+    .cmd_done    (cmd_done),
+    .cmd_rdata   (cmd_rdata),
+    .core_active (core_active)
   );
 
   // Ingress capture and burst buffers
@@ -89,6 +91,7 @@ module corydon_nle
   nle_ingress u_ingress (
     .clk          (clk),
     .rst          (core_rst),
+    .core_active  (core_active),
     .scan_en      (scan_en),
     .ing_valid    (ing_valid),
     .ing_last     (ing_last),

@@ -3,6 +3,7 @@
 module nle_ingress (
   input  logic         clk,
   input  logic         rst,
+  input  logic         core_active,
   input  logic         scan_en,
 
   input  logic         ing_valid,
@@ -36,26 +37,18 @@ module nle_ingress (
 
   // Capture registers at the pins
   logic         pin_valid;
-  logic         ingress_live;
   logic         beat_valid;
   logic         beat_last;
   logic [159:0] beat_data;
 
   // Keep the pin register free of reset logic, so nothing stands between
   // ing_valid and its flip-flop. A beat taken in the last reset cycle is
-  // masked by the registered reset instead.
+  // masked by the core active flag of the register port instead.
   always_ff @(posedge clk) begin
     pin_valid <= ing_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      ingress_live <= 1'b0;
-    else
-      ingress_live <= 1'b1;
-  end
-
-  assign beat_valid = pin_valid & ingress_live;
+  assign beat_valid = pin_valid & core_active;
 
   always_ff @(posedge capture_clk) begin
     beat_last <= ing_last;

@@ -582,19 +582,26 @@ module nle_lane
   assign est_next_re = (half_start ? '0 : est_running_re) + LANE_EST_W'(est_term_re_c12);
   assign est_next_im = (half_start ? '0 : est_running_im) + LANE_EST_W'(est_term_im_c12);
 
+  // Clear the estimate sums at reset, so that no unknown state of the
+  // running sum reaches the result record through the synthesized adders.
   always_ff @(posedge lane_clk) begin
-    if (control[12].valid) begin
-      est_running_re <= est_next_re;
-      est_running_im <= est_next_im;
-    end
-    if (control[12].valid && control[12].est_on && half_end) begin
-      est_re <= est_next_re;
-      est_im <= est_next_im;
-      est_pol <= control[12].pol;
-    end
     if (rst) begin
+      est_running_re <= '0;
+      est_running_im <= '0;
+      est_re <= '0;
+      est_im <= '0;
+      est_pol <= 1'b0;
       est_valid <= 1'b0;
     end else begin
+      if (control[12].valid) begin
+        est_running_re <= est_next_re;
+        est_running_im <= est_next_im;
+      end
+      if (control[12].valid && control[12].est_on && half_end) begin
+        est_re <= est_next_re;
+        est_im <= est_next_im;
+        est_pol <= control[12].pol;
+      end
       est_valid <= control[12].valid && control[12].est_on && half_end;
     end
   end

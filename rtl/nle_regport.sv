@@ -18,7 +18,9 @@ module nle_regport (
   output logic [15:0] cmd_addr,
   output logic [31:0] cmd_wdata,
   input  logic        cmd_done,
-  input  logic [31:0] cmd_rdata
+  input  logic [31:0] cmd_rdata,
+
+  output logic        core_active
 );
 
   // Configuration reset synchronizer
@@ -35,7 +37,6 @@ module nle_regport (
 
   // Active flags of both sides
   logic cfg_active;
-  logic core_active;
   logic cfg_active_at_core;
   logic core_active_at_cfg;
 

@@ -51,8 +51,8 @@ reason = "outside resets, each taken through a two-flop synchronizer in its own 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regport.cfg_request*", "u_regport.core_acknowledge*", "u_regport.cfg_active*", "u_ingress.ingress_live*"]
-reason = "four-phase request and acknowledge, and the active flag of each side, each into a two-flop synchronizer; synthesis merges the core active flag with the ingress registered reset (u_ingress.ingress_live), which is the same register"
+from = ["u_regport.cfg_request*", "u_regport.core_acknowledge*", "u_regport.cfg_active*", "u_regport.core_active*"]
+reason = "four-phase request and acknowledge, and the active flag of each side, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
