@@ -12,7 +12,7 @@ BENCH_FILES := tb/cells/ICGx1_ASAP7_75t_L.v $(wildcard tb/macros/*.v) model/nle_
 TESTS := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "").split()[0] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 SEED ?= 1
 
-.PHONY: all bench lint test ci-bench ci-place ci-early ci-floorplan signoff scripts-check views clean
+.PHONY: all bench lint test ci-bench ci-place ci-early ci-floorplan signoff scripts-check views clean history-report
 
 all: bench
 
@@ -75,12 +75,25 @@ scripts-check:
 	@status=0; \
 	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
 	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/slvt_share.tcl || status=1; \
-	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/history_ports.tcl || status=1; \
+	$(MAKE) --no-print-directory history-report RUN=$(or $(RUN),$(notdir $(FLOW_WORK))) HISTORY_REPORT=$(BUILD)/history/history_ports.rst || status=1; \
 	ODB=$(CTS_ODB) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
 	scripts/xcheck.sh || status=1; \
 	scripts/xcheck.sh --netlist $(FLOW_RESULTS)/1_2_yosys.v || status=1; \
 	scripts/scan_shift.sh $(FINAL_ODB) || status=1; \
 	exit $$status
+
+# History file by read port, from the routed database of run RUN
+# Each corner is timed in an OpenROAD session of its own. The last session
+# draws the picture in the GUI, so it runs under xvfb-run.
+HISTORY_WORK := $(BUILD)/history
+HISTORY_REPORT ?= runs/history_ports.rst
+
+history-report:
+	@test -n "$(RUN)" || { echo "history-report: FAIL set RUN to the run that made $(FINAL_ODB)"; exit 2; }
+	ODB=$(FINAL_ODB) SDC=$(FINAL_SDC) CORNER=slow WORK=$(HISTORY_WORK) openroad -threads 4 -exit -no_init scripts/history_ports.tcl
+	ODB=$(FINAL_ODB) SDC=$(FINAL_SDC) CORNER=fast WORK=$(HISTORY_WORK) openroad -threads 4 -exit -no_init scripts/history_ports.tcl
+	ODB=$(FINAL_ODB) WORK=$(HISTORY_WORK) RUN=$(RUN) REPORT=$(HISTORY_REPORT) xvfb-run -a openroad -threads 4 -exit -no_init scripts/history_ports.tcl
+	convert $(basename $(HISTORY_REPORT)).png -colors 32 $(basename $(HISTORY_REPORT)).png
 
 # Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
 views: final

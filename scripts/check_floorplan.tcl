@@ -33,16 +33,23 @@ if {$block eq "NULL" || $block eq ""} {
 }
 set tech [[ord::get_db] getTech]
 
-# Die outline, W by 1.5W
+# Die outline, W by 1.5W as frozen with the RTL
 set die [$block getDieArea]
 set die_left [microns [$die xMin]]
 set die_bottom [microns [$die yMin]]
 set die_right [microns [$die xMax]]
 set die_top [microns [$die yMax]]
-set aspect [expr {($die_top - $die_bottom) / ($die_right - $die_left)}]
-set message [format "die %.3f x %.3f um, aspect %.4f (1.5 within 1%%)" \
-  [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $aspect]
-if {abs($aspect - 1.5) <= 0.015} { pass $message } else { fail $message }
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+set aspect [expr {$die_height / $die_width}]
+set message [format "die %.3f x %.3f um, aspect %.4f (122.040 x 183.060 um, 1.5)" \
+  $die_width $die_height $aspect]
+if {abs($die_width - 122.04) <= 0.001 && abs($die_height - 183.06) <= 0.001
+    && abs($aspect - 1.5) <= 0.0001} {
+  pass $message
+} else {
+  fail $message
+}
 
 # Core utilization of the synthesized netlist
 set core [$block getCoreArea]
@@ -159,6 +166,23 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# Supply straps on M8 and M9
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set straps [dict create M8 0 M9 0]
+  if {$net ne "NULL"} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] in {M8 M9}} {
+          dict incr straps [[$box getTechLayer] getName]
+        }
+      }
+    }
+  }
+  set message "$net_name grid has [dict get $straps M8] straps on M8 and [dict get $straps M9] on M9"
+  if {[dict get $straps M8] && [dict get $straps M9]} { pass $message } else { fail $message }
+}
+
 # Every supply pin of every cell and macro on VDD or VSS
 set unconnected {}
 set supply_pins 0
@@ -196,6 +220,27 @@ foreach inst [$block getInsts] {
 if {[llength $macros] != 8} {
   fail "[llength $macros] macros, 8 expected"
 }
+
+# Count the standard cells inside each halo in one pass
+set halo_dbu [expr {round($halo * [$block getDbUnitsPerMicron])}]
+set crowding [dict create]
+foreach inst $macros {
+  dict set crowding $inst 0
+}
+foreach cell [$block getInsts] {
+  if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} {
+    continue
+  }
+  set cell_box [$cell getBBox]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$cell_box xMin] < [$box xMax] + $halo_dbu && [$cell_box xMax] > [$box xMin] - $halo_dbu
+        && [$cell_box yMin] < [$box yMax] + $halo_dbu && [$cell_box yMax] > [$box yMin] - $halo_dbu} {
+      dict incr crowding $inst
+    }
+  }
+}
+
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -247,22 +292,37 @@ foreach inst $macros {
       lappend problems "pin edge faces [$other getName] closer than $pin_clearance um"
     }
   }
+  if {[dict get $crowding $inst]} {
+    lappend problems "[dict get $crowding $inst] standard cells inside the halo"
+  }
 
-  # No standard cell inside the halo
-  set crowding 0
-  set halo_dbu [expr {round($halo * [$block getDbUnitsPerMicron])}]
-  foreach cell [$block getInsts] {
-    if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} {
+  # Pin edge towards the cells on the macro's signal nets
+  # Nets with more than 16 pins are the clock and reset trees, which come
+  # from anywhere, so they are left out of the mean.
+  set sum_x 0.0
+  set neighbours 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || $net eq "NULL"
+        || [llength [$net getITerms]] > 16} {
       continue
     }
-    set cell_box [$cell getBBox]
-    if {[$cell_box xMin] < [$box xMax] + $halo_dbu && [$cell_box xMax] > [$box xMin] - $halo_dbu
-        && [$cell_box yMin] < [$box yMax] + $halo_dbu && [$cell_box yMax] > [$box yMin] - $halo_dbu} {
-      incr crowding
+    foreach other [$net getITerms] {
+      set other_box [[$other getInst] getBBox]
+      if {[$other getInst] ne $inst} {
+        set sum_x [expr {$sum_x + [microns [$other_box xMin]] + [microns [$other_box xMax]]}]
+        incr neighbours 2
+      }
     }
   }
-  if {$crowding} {
-    lappend problems "$crowding standard cells inside the halo"
+  set middle [expr {($left + $right) / 2.0}]
+  if {!$neighbours} {
+    lappend problems "no cells on its signal pins"
+  } else {
+    set logic_x [expr {$sum_x / $neighbours}]
+    if {($pin_side eq "west") != ($logic_x < $middle)} {
+      lappend problems [format "pins face away from its logic at x = %.1f um" $logic_x]
+    }
   }
 
   set message [format "macro %s (%s) at (%.2f, %.2f) %s, pins %s" $name \
@@ -274,6 +334,26 @@ foreach inst $macros {
   }
 }
 
+# Schedule macros 10 um apart
+set schedule {}
+foreach inst $macros {
+  if {[string match {u_sequencer.g_sched*.u_sched.u_macro} [$inst getName]]} {
+    lappend schedule $inst
+  }
+}
+if {[llength $schedule] != 2} {
+  fail "[llength $schedule] schedule macros, 2 expected"
+} else {
+  lassign $schedule first second
+  set first_box [$first getBBox]
+  set second_box [$second getBBox]
+  set gap_x [expr {max([$first_box xMin] - [$second_box xMax], [$second_box xMin] - [$first_box xMax], 0)}]
+  set gap_y [expr {max([$first_box yMin] - [$second_box yMax], [$second_box yMin] - [$first_box yMax], 0)}]
+  set gap [microns [expr {hypot($gap_x, $gap_y)}]]
+  set message [format "schedule macros %.3f um apart (at least 10 um)" $gap]
+  if {$gap >= 10.0 - 1e-6} { pass $message } else { fail $message }
+}
+
 # Signal routing layers
 set min_layer [$block getMinRoutingLayer]
 set max_layer [$block getMaxRoutingLayer]
@@ -283,25 +363,69 @@ if {$min_layer > 0 && $max_layer > 0} {
 } else {
   fail "the database records no signal routing layers"
 }
-set high_wires 0
+
+# Decode every routed signal wire and look for shapes above M7
+# M1 holds the cell pins, so the router's pin access may touch it below the
+# M2 floor of the routing range.
+puts "check_floorplan: reading the signal wires"
+set decoder [odb::dbWireDecoder]
+set routed 0
+set high_shapes 0
+set high_net ""
+set shapes [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        set layer [$box getTechLayer]
+      } elseif {[$box getTechVia] ne "NULL"} {
+        set layer [[$box getTechVia] getTopLayer]
+      } else {
+        set layer [[$box getBlockVia] getTopLayer]
+      }
+      if {[$layer getRoutingLevel] > 7} {
+        incr high_shapes
+        set high_net "[$net getName] ([$layer getName], special wire)"
+      }
+    }
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"
-        && ([$layer getRoutingLevel] < 1 || [$layer getRoutingLevel] > 7)} {
-      incr high_wires
+  incr routed
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_ITERM $odb::dbWireDecoder_BTERM $odb::dbWireDecoder_RULE]} {
+      continue
+    }
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } else {
+      set layer [$decoder getLayer]
+    }
+    dict incr shapes [$layer getName]
+    if {[$layer getRoutingLevel] > 7} {
+      incr high_shapes
+      set high_net "[$net getName] ([$layer getName])"
     }
   }
 }
-if {$high_wires} {
-  fail "$high_wires signal wire shapes above M7"
+if {$high_shapes} {
+  fail "$high_shapes signal wire shapes above M7, last on $high_net"
+} elseif {$routed} {
+  set counts {}
+  foreach layer [lsort [dict keys $shapes]] {
+    lappend counts "$layer [dict get $shapes $layer]"
+  }
+  pass "$routed routed signal nets, every shape on M1 to M7 ([join $counts {, }])"
+} else {
+  puts "check_floorplan: note no routed signal wires in this database, so only the routing range is checked"
 }
 
 # Scan chains, traced from each scan_in through buffers to scan_out
