@@ -11,8 +11,10 @@ polarization that firmware reads through the register port. The block is one
 flat ASAP7 hard macro, ``corydon_nle``, clocked at 1.125 GHz.
 
 This document is the specification of the function, the arithmetic, the
-pipeline, the clocks and the floorplan. The ports, registers and result record
-are specified in :doc:`interface`.
+pipeline, the clocks and the floorplan, with the derivation of the main sizes
+and margins. The ports, registers and result record are specified in
+:doc:`interface`, and what the chip needs to place the block is in
+:doc:`integration`.
 
 Function
 --------
@@ -115,7 +117,7 @@ later product of the burst is added.
 Lanes and terms
 ---------------
 
-The terms are shared among LANES lanes (4 in this implementation, the
+The terms are divided among LANES lanes (4 in this implementation, the
 parameter accepts 4 and 5). Each lane holds E = ceil(256 / LANES) entries, and
 term t is entry t mod E of lane t div E. At LANES = 5 the last four entries of
 lane 4 hold no term and are always zero.
@@ -135,7 +137,7 @@ and k = j.
 Pipeline
 --------
 
-The sequencer issues one entry a cycle to every lane. Counting from the cycle
+The sequencer hands one entry a cycle to every lane. Counting from the cycle
 c0 in which the sequencer's entry counter holds entry i:
 
 .. list-table::
@@ -154,7 +156,7 @@ c0 in which the sequencer's entry counter holds entry i:
      - history read, from registered address to registered data
    * - c5 onwards
      - triplets, multipliers (each followed by a register), accumulation,
-       rounding and write-back; the lane's depth is free as long as the lane
+       rounding and write-back. The lane's depth is free as long as the lane
        and the sum unit together stay under 32 cycles
 
 The history read sits at a fixed offset of four cycles from c0. The sequencer
@@ -194,7 +196,8 @@ Burst timing
 
 Throughput is one symbol per period, so ``symbol_cycles`` is P (128 cycles at
 four lanes), and a 1,024-symbol burst occupies the engine for 1,024·P =
-131,072 cycles plus one period. The latency from the first beat to ``done`` is
+131,072 cycles plus one period. The latency from the first beat of a burst of
+B beats to ``done``, with the result link free, is
 
 .. list-table::
    :header-rows: 1
@@ -202,17 +205,23 @@ four lanes), and a 1,024-symbol burst occupies the engine for 1,024·P =
    * - Phase
      - Cycles
    * - Capture
-     - one per beat, plus 3
+     - B, one per beat
+   * - End of capture to the engine start
+     - 3
    * - History fill
-     - 40
+     - 36
    * - Engine
      - (N + 1)·P, because period 0 has no correlation and period N has no
        estimate
-   * - Drain and record
+   * - Drain
      - 32
+   * - Record into the result buffer, ``done``
+     - 1
 
-A 1,024-symbol burst therefore takes about 131,490 cycles (117 us) from its
-first beat to ``done``.
+That is B + (N + 1)·P + 72 cycles, so a 1,024-symbol burst takes 131,528
+cycles (116.9 us) from its first beat to ``done``. The bench run ``workload``
+measured 8,408 and 24,824 cycles for bursts of 16 and 48 beats, which the
+formula gives exactly.
 
 Clocks and resets
 -----------------
@@ -233,7 +242,10 @@ Clocks and resets
 Each domain has a two-flop reset synchronizer, and every other flip-flop has a
 synchronous reset or none, because the ASAP7 scan flip-flops have no
 asynchronous reset. Data registers that are loaded before they are read (the
-history file, capture data, the held register-port data) have no reset.
+history file, capture data, the held register-port data) have no reset. The
+lane estimate registers are cleared by the core reset all the same, so that
+no unknown value from before the first burst can reach the result record
+through the synthesized adders.
 
 The register port crosses with a four-phase handshake. The request and the
 acknowledge each pass a two-flop synchronizer, and the address, write data and
@@ -242,6 +254,11 @@ handshake step. Each side also passes an "active" flag, cleared during its
 reset, to the other side through a synchronizer. The core serves a request only
 while both flags are set, and the configuration side accepts a request only
 while the core is active.
+
+The ``ing_valid`` pin register has no reset, so that nothing stands between
+the pin and its flip-flop. The core's own active flag (one register in the
+register port) masks it instead, so a beat sampled in the last cycle of the
+core reset is not taken.
 
 Clock gates (``nle_clock_gate``, the ICGx1 cell with its test enable on
 ``scan_en``) stop the clock of each history entry, each lane with its
@@ -259,9 +276,11 @@ resistance, because the kit's default clock wire value is close to M2 and
 overstates the insertion delay of a tree that is routed on M4 to M7. The 79
 clock gates are sinks of the root tree, and a subtree is balanced behind each
 of them. The lane gates drive about 1,000 registers each, the history entry
-gates a few each.
+gates a few each. The current clock-tree script turns every gate with more
+than 100 registers into an ICGx4 before the tree is built, so that the large
+subtrees start from a fast edge. Run r04 had ICGx1 gates throughout.
 
-The ten SRAM clock pins are taken off their nets before the tree is built,
+The twelve SRAM clock pins of the eight macros are taken off their nets before the tree is built,
 because the tree builder would otherwise put them on a macro tree of their
 own whose arrival differs from that of the registers that feed them. After
 the tree, each macro gets a buffer of its own beside its clock pin, driven
@@ -271,7 +290,48 @@ an accumulator macro).
 Port registers must arrive within 5% of the period or 30 ps of the mean
 register arrival. After the tree the constraints are read again with the
 clock propagated, so port delays count from that mean, and timing is
-repaired for setup at SS and for hold at SS and FF with a 15 ps hold margin.
+repaired for setup at SS and for hold at SS and FF with the hold margin of
+the flow configuration (15 ps in r04, 12 ps in the current configuration).
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+A register-to-register path at SS has 889 ps, less 25 ps of setup
+uncertainty. The 5% derates also act on the clock paths, late on the launch
+side and early on the capture side, over the part of the tree that the two
+registers do not have in common. A path between registers that have only the
+root in common therefore loses about 10% of the insertion delay, 34 ps at the
+r05 mean of 339 ps, so every buffer level that the tree does not need costs
+setup slack. The spread between the gate subtrees shows after the tree as
+hold violations, which repair fixes with buffers. The port delays count from
+the mean arrival, so the insertion delay costs the port budgets nothing, but
+a port register that arrives away from the mean loses the difference. That
+difference is the one limit on the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Figure
+   * - port registers against the mean arrival, ``clk``
+     - 5% of the period, 44.4 ps
+     - 22.8 ps at SS, 18.6 ps at FF (r05)
+   * - port registers against the mean arrival, ``cfg_clk``
+     - 5% of the period, 250 ps
+     - 1.8 ps (r05)
+   * - clock slew at TT
+     - 60 ps
+     - 29.2 ps (r05)
+   * - insertion delay of ``clk``, mean at SS
+     - none, given to the chip for balancing
+     - 379.7 ps after the tree (r04), 338.8 ps extracted (r05)
+   * - register arrival spread on ``clk`` at SS
+     - none, repaired as hold
+     - 347.1 to 455.6 ps (r04), clock skew 97.6 ps (r05)
+   * - hold repair after the tree
+     - from the area that the 48% start leaves
+     - 6,323 buffers for -58.2 ps of hold (r04)
 
 Test
 ----
@@ -286,53 +346,212 @@ inverted output, so every chain inverts at each stage.
 Floorplan
 ---------
 
-The die is W by 1.5W, derived from the synthesized area at 48% utilization of
-the core. The first synthesis at four lanes gave 6,877 um² of standard cells
-and 3,055 um² of macro outlines, 9,932 um² in all (run r01). At 48% that needs
-a core of 20,690 um², and with a 2.16 um margin on each side the die is
-121.5 by 182.25 um with a core of 117.18 by 177.93 um. The floorplan hook
-computes these figures from the netlist, so they follow the RTL. The data
-flows from west to east.
+Outline
+~~~~~~~
 
-* The ingress capture registers sit against the west pins, because only about
-  235 ps remain from pin to first flip-flop after the input delay, the
-  uncertainty, the scan flip-flop's setup and the clock derate.
-* The error and decision buffers are placed on the west side, pins facing the
-  capture logic.
-* The history file forms a band across the middle of the core. The read trees
-  of lanes 0 and 1 lie north of it, those of lanes 2 and 3 south of it.
-* Each accumulator macro stands at its lane's corner, pins facing the lane.
-* The sum and power unit is on the east side of the band, beside the
-  result-link pins.
-* The sequencer, schedule macros and register port lie along the south edge
-  near their pins.
+The die is W by 1.5W, and the core is what remains inside a margin of
+2.16 um (8 rows, 40 sites) on each side. The statement of work sets the
+aspect, and the floorplan uses the height in two ways. The west edge holds
+the 162 ingress pins level with the stacked burst buffers, which take 132 um
+with the gap between them. Between the north and south pairs of accumulator
+macros (33.6 um each) and the 14 um south strip, the core keeps about 98 um
+of height for the history file and the inner rows of the lanes. The width
+then follows from the area.
 
-The power grid uses M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps with
-the supply pins on M9. M6 and M8 both run horizontally, and the grid generator
-cuts no via between parallel straps, so narrow M7 straps (0.544 um, one pair
-every 21.6 um, about 5% of the M7 tracks) join them. Signals route on M2 to
-M7.
+The starting utilization is 48% of the core, low on purpose. Each stored
+history bit drives 24 read trees, and 192 data bits and 24 address buses of
+6 bits converge on the lanes, so the history file needs far more tracks
+than its cells suggest. The area above 48% also takes the repair steps. In
+r04 the standard cells grew from 6,980 um² after synthesis to 8,184 um²
+routed, with the scan flip-flops, the clock trees and the repair buffers, and
+cells and macros filled 53.4% of the core (r05). Global routing had no
+overflow at that fill (33.1% of the M2 and 39.5% of the M3 resources in
+use), with its hot spot over the history storage.
+
+The floorplan hook sums the standard cells and the macro outlines of the
+synthesized netlist (A) and solves (W - 2m)(1.5W - 2m) = A / 0.48 for the
+die width, with m = 2.16 um. That gives
+W = (5m + sqrt(m² + 6·A / 0.48)) / 3, which is rounded up to a multiple of
+0.54 um (10 sites), so that 1.5W is a whole number of rows (0.81 um is three)
+and every core edge lies on the site grid. The figures follow the RTL. For
+the RTL of commit a5d5839 (runs r03 to r05) they are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - standard cells after synthesis
+     - 6,980 um² (53,701 cells)
+   * - macro outlines
+     - 3,055 um² (8 macros)
+   * - core needed at 48%
+     - 20,906 um²
+   * - W from the formula, rounded up
+     - 121.66 um, 122.04 um
+   * - die
+     - 122.04 by 183.06 um
+   * - core
+     - 117.72 by 178.74 um, 21,041 um²
+   * - starting utilization
+     - 47.7%
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The data flows from west to east. Every kit SRAM has all of its signal pins
+on one edge on M4, which R0 turns to the west and MY to the east, so each
+macro is mirrored to face the logic that it serves. Every macro has a 2 um
+halo, and no other macro stands within 10 um of its pin edge. The macro
+script places each macro by a rule on the core edges and snaps it to the
+site and row grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Rule
+     - Lower-left corner in r04 (um)
+   * - decision buffer, fakeram7_256x32 (8.36 by 42 um)
+     - 12 um from the west core edge, lower half of a stack centred on the
+       core middle, R0
+     - (14.148, 25.392) R0
+   * - error buffer, fakeram_256x128 (16.72 by 84 um)
+     - above the decision buffer after a 6 um gap, R0
+     - (14.148, 73.440) R0
+   * - accumulator of lane 0 and lane 2, fakeregfile_128x64 (8.36 by
+       33.6 um)
+     - 10 um east of the error buffer, against the north core edge (lane 0)
+       or on top of the south strip (lane 2), MY
+     - (40.878, 147.168) and (40.878, 15.936), MY
+   * - accumulator of lane 1 and lane 3
+     - against the east core edge, north (lane 1) or on top of the south
+       strip (lane 3), R0
+     - (111.510, 147.168) and (111.510, 15.936), R0
+   * - schedule macros, fakeram7_64x28 (14.63 by 6 um)
+     - on the south core edge, pins facing each other across a 10.5 um
+       channel centred at 45% of the core width, MY and R0
+     - (35.478, 2.160) MY and (60.102, 2.160) R0
+
+The rules follow from the data flow and from pin access.
+
+* Only about 235 ps remain from an ingress pin to its first flip-flop, so the
+  capture registers sit in a column against the west pins. The 12 um column
+  holds the 162 capture flip-flops (59 um² of SDFHx1) and the beat control
+  with room to spare, and keeps every ingress wire short.
+* The burst buffers face the capture column, because every beat is written
+  from it. The stack is centred on the core middle, and the ingress pins are
+  placed level with it. The 6 um gap holds the two 2 um halos and a 2 um
+  channel.
+* Each accumulator macro stands at the outer corner of its lane, pins facing
+  the lane's correlation datapath. The lanes fill the four quadrants east of
+  the buffers, and the history file lies beside all of them. The west
+  accumulators stand 10 um east of the error buffer's back, which leaves a
+  channel where the two overlap in height.
+* The south strip is 14 um high. It takes the 6 um schedule macros and a
+  band of sequencer and register-port logic above them, near the south pins.
+* The schedule channel centre lies at 45% of the core width, between the
+  sequencer's state logic to the west and the register port to the east.
+
+The schedule channel carries the pins of both macros. Each has 65 signal
+pins on a 6 um edge, so 130 wires leave on M4 into the channel and turn onto
+vertical tracks, which takes about 6.2 um of M5 at its 0.048 um pitch. The
+rest of the channel takes the buffers on those nets. In r04 it held 269
+cells (28 um² of its 60 um², mostly repair buffers and two clock leaf
+buffers), and the 56 ``lane_pair`` registers that take the schedule words
+sat just west of and above the macros. Both needs fit the 10 um pin
+clearance that every macro keeps. Each macro is snapped down to the
+0.054 um site grid on its own, which can take up to a site off the channel,
+and r04, placed with a 10.0 um channel, ended at 9.99 um. The script
+therefore asks for 10.5 um.
+
+Standard cells
+~~~~~~~~~~~~~~
+
+The placer puts the standard cells without regions or guides. In r04 the
+history storage gathered in a column between the error buffer and the lanes
+(most of its registers within x 37 to 55 um and y 67 to 144 um), beside all
+four lanes, and the global-route hot spot lies over it. Lanes 0 and 1 took
+the north half and lanes 2 and 3 the south half, each beside its accumulator
+macro. The registers of the sum and power unit lie mostly in the middle
+rows east of the history file (median at x 83 um, y 86 um).
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+   * - M1, M2
+     - rails on every row boundary, 0.018 um
+   * - M5, M6
+     - 0.12 um and 0.288 um, a VDD and VSS pair every 5.4 um
+   * - M7
+     - 0.544 um, a pair every 10.8 um
+   * - M8, M9
+     - 1.6 um, a pair every 10.8 um, the supply pins on M9
+
+The M5 straps give each M2 rail a via stack every 5.4 um. M6 and M8 both run
+horizontally, and the grid generator cuts no via between parallel straps
+(PDN-0179 in run r02), so the M7 straps carry the stacks from M6 to M8. The
+cut pitches of the V6, V7 and V8 arrays are set so that the arrays keep the
+via spacing rules, which the generator's default arrays break. The SRAM
+supply pins on M4 are reached from the M5 straps.
+
+Run r04 had the M7 and M8 straps every 21.6 um, and r05 measured a static
+drop of 4.97% on VDD and 3.64% on VSS, against 3%, worst at the schedule
+macros on the south edge. There the M5 and M6 straps stop at the macros and
+the nearest M8 and M9 straps are far from the macro pins. Halving the M7 and
+M8 pitch to 10.8 um, the M9 pitch, took the flow's own static analysis of
+the r04 database from 6.44% to 3.50% on VDD and from 4.91% to 2.76% on VSS.
+That analysis reads higher than sign-off's, and scaled to the sign-off
+figures the new grid gives about 2.7% and 2.0%. This is an estimate until
+sign-off judges the next layout. At 10.8 um the M7 straps cover 10% of the
+M7 area, and 5.4 um would double that on a signal layer that the history
+file needs.
+
+In a chip the drop of the chip's grid up to the block's M9 pins adds to the
+block's own, so the 3% limit per rail is split between the two levels.
 
 Budgets
 -------
+
+The figures are the sign-off figures of run r05 on the r04 layout, at SS with
+extracted parasitics unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Budget
+     - Figure
    * - Ingress pin to first flip-flop
      - 889 - 578 - 25 = 286 ps, about 235 ps after setup and clock derate
+     - met
    * - Result link and ``done``, clock to pin
      - 889 - 400 - 25 = 464 ps, about 449 ps after the launch derate
+     - met, +231.3 ps at ``res_valid``
    * - ``res_ready``, pin to flip-flop
      - 464 ps
+     - met, +19.6 ps, the worst setup path of the block
    * - Register port
      - 3.0 ns of the 5.0 ns ``cfg_clk`` period
+     - met
+   * - Register-to-register setup and hold
+     - 889 ps with 25 ps setup and 8 ps hold uncertainty, hold also at FF
+     - setup +19.6 ps, hold +4.6 ps at FF
    * - Macro read
      - about 240 ps clock to output at SS (typical view, 10% derate),
        registered before any logic
+     - estimate, the SRAM views are typical only
+   * - Starting utilization
+     - 48% of the core
+     - 47.7% (r04)
    * - Static IR drop
-     - 3% of the supply on each rail
+     - 3% of the supply on each rail, split with the chip in a hierarchy
+     - 4.97% on VDD, 3.64% on VSS, open
    * - SLVT cells
      - at most 35% of all cells
+     - 0.21%

@@ -1,0 +1,379 @@
+Corydon-NLE integration notes
+=============================
+
+``corydon_nle`` is one flat ASAP7 hard macro. The carrier-recovery slicer
+feeds it from the west, the performance monitor takes its result link on the
+east, and the register bus, the scan ports, both clocks and both resets enter
+from the south. These notes give you what you need to place it in the chip
+and to close the chip around it. The function and the ports are specified in
+:doc:`interface`, and the floorplan and budgets are derived in :doc:`plan`.
+
+The layout figures come from run r04 (the routed layout of commit a5d5839)
+and the sign-off figures from run r05 (``signoff run`` on that layout). Each
+table names its run. The next layout will change the outline, the pin
+positions and the power grid, so take the figures from the table of the run
+that made the views you use.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (r04)
+   * - die
+     - 122.04 by 183.06 um, origin at the south-west corner
+   * - core
+     - 2.16 to 119.88 um in x, 2.16 to 180.90 um in y
+   * - standard-cell rows
+     - 0.27 um high, sites of 0.054 um
+   * - orientation
+     - as built (R0), for which the edges below hold
+
+Every signal pin is a shape 0.024 um wide that reaches 0.084 um in from the
+die edge, on M4 along the west and east edges and on M5 along the south
+edge. The flow places each interface within its own region of an edge. The
+order of the bits within a bus is left to the pin placer, so take the exact
+positions from the LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge, layer
+     - Region rule
+     - Pins in r04
+   * - ``ing_valid``, ``ing_last``, ``ing_data[159:0]``
+     - west, M4
+     - level with the decision and error buffers (y 25.39 to 157.44 um)
+     - y 27.08 to 149.87 um
+   * - ``res_valid``, ``res_ready``, ``res_data[63:0]``, ``done``
+     - east, M4
+     - 30% to 70% of the height (y 54.92 to 128.14 um)
+     - y 54.92 to 118.09 um
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south, M5
+     - 5% to 35% of the width (x 6.10 to 42.71 um)
+     - x 6.16 to 42.64 um
+   * - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``
+     - south, M5
+     - 40% to 55% of the width (x 48.82 to 67.12 um)
+     - ``clk`` 48.88, ``cfg_clk`` 57.71, ``rst_n`` 66.44, ``cfg_rst_n``
+       67.12 um
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - south, M5
+     - 58% to 95% of the width (x 70.78 to 115.94 um)
+     - x 70.86 to 78.73 um
+
+Layers and power
+----------------
+
+The block routes its signals on M2 to M7 and uses M8 and M9 for supplies
+only. The grid that the block builds for itself has M1 and M2 rails on every
+row, M5 and M6 straps in pairs every 5.4 um, and M7, M8 and M9 straps in
+pairs every 10.8 um. The M7
+straps carry the via stacks from M6 to M8, because both of those run
+horizontally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use in the block
+   * - M1
+     - cell pins and supply rails
+   * - M2
+     - signals and supply rails
+   * - M3
+     - signals
+   * - M4
+     - signals, the west and east pins, the SRAM pins
+   * - M5, M6, M7
+     - signals and supply straps, the south pins on M5
+   * - M8
+     - supply straps, horizontal
+   * - M9
+     - supply straps, vertical, which are also the block's supply pins
+
+The LEF obstructs every layer from M1 to M9 over the whole block, so the chip
+routes no signal across it. Route chip wires around the outline.
+
+The supply pins are the M9 straps. Your chip grid must connect to them at
+their own pitch, a VDD and VSS pair every 10.8 um. If your grid also runs on
+M9 over the block, its straps must lie exactly on the block's, net for net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M9 supply pins (r04)
+     - Figure
+   * - width
+     - 1.6 um
+   * - extent in y
+     - 2.151 to 180.909 um
+   * - VSS strap centres
+     - x = 4.16 + 10.8·k um, k = 0 to 10
+   * - VDD strap centres
+     - x = 9.56 + 10.8·k um, k = 0 to 10
+
+In r04 the M7 and M8 straps were a pair every 21.6 um. The power grid script
+now builds them every 10.8 um, which the next layout will show. The M9 pitch
+and offset are unchanged.
+
+Clocks
+------
+
+Both clock pins are on the south edge. Each tree is built from LVT BUFx12 and
+BUFx8 buffers only. ``clk`` and ``cfg_clk`` are asynchronous to each other,
+and in functional mode the chip needs no phase relation between them.
+
+The port delays of the block count from the mean clock arrival at its
+registers, not from its clock pin. To balance the chip's clock tree, deliver
+``clk`` to the block's pin earlier than to the neighbouring flip-flops by the
+block's insertion delay at each corner. The Liberty models already carry the
+insertion delay in their arcs, so chip timing with the models needs no
+adjustment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean register arrival at SS
+     - at TT
+     - at FF
+   * - ``clk``
+     - 338.8 ps
+     - 252.5 ps
+     - 203.9 ps
+   * - ``cfg_clk``
+     - 69.0 ps
+     - 51.4 ps
+     - 41.2 ps
+
+These figures are from r05, with extracted parasitics. The registers on port
+paths arrive within 22.8 ps of the mean on ``clk`` at SS (17.0 ps at TT,
+18.6 ps at FF) and within 1.8 ps on ``cfg_clk``, against a limit of 44.4 ps
+and 250 ps. Inside the block, the ``clk`` registers arrived between 347.1 and
+455.6 ps at SS in the clock-tree report of r04, which uses placement
+parasitics and no derate.
+
+Port timing by mode
+-------------------
+
+The constraints are ``constraints/corydon_nle_func.sdc`` and
+``constraints/corydon_nle_shift.sdc``. Every delay below counts from the mean
+register arrival of its clock. Every input is driven by a BUFx4 and every
+output drives 5 fF. The derates are 5% early and late, and 10% on the SRAM
+macros, whose timing views are typical only. Setup uncertainty is 25 ps and
+hold uncertainty 8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay max, min
+     - Output delay max, min
+   * - ``ing_valid``, ``ing_last``, ``ing_data``
+     - func
+     - ``clk``
+     - 578 ps, 0
+     -
+   * - ``res_ready``
+     - func
+     - ``clk``
+     - 400 ps, 0
+     -
+   * - ``res_valid``, ``res_data``, ``done``
+     - func
+     - ``clk``
+     -
+     - 400 ps, 0
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - func
+     - ``cfg_clk``
+     - 2.0 ns, 0
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - func
+     - ``cfg_clk``
+     -
+     - 2.0 ns, 0
+   * - ``scan_en``, ``scan_in[6:0]``
+     - func
+     - ``clk``
+     - 400 ps, 0
+     -
+   * - ``scan_in[7]``
+     - func
+     - ``cfg_clk``
+     - 400 ps, 0
+     -
+   * - ``scan_out``
+     - func
+     - ``clk``
+     -
+     - 400 ps, 0
+   * - ``rst_n``, ``cfg_rst_n``
+     - both
+     - own clock
+     - bounded to 889 ps from the pin to the first synchronizer flip-flop,
+       no hold check
+     -
+   * - every other port
+     - shift
+     - ``scan_in[7]`` and the register port on ``cfg_clk``, the rest on
+       ``clk``
+     - 4.0 ns, 0
+     - 4.0 ns, 0
+
+The ingress input delay assumes that the slicer drives these pins from its
+decision logic without a flip-flop, so the chip takes 578 ps of the 889 ps
+cycle for the slicer's logic and the wire to the block. The result link and
+``done`` leave 400 ps for the chip's wire and the monitor's input logic. The
+register port assumes a requester on ``cfg_clk`` with 2.0 ns of its own logic
+and wire on each side. In functional mode you tie ``scan_en`` to 0, and
+sign-off holds it there by case analysis.
+
+Resets
+------
+
+Each reset is asynchronous, active low, and passes a two-flop synchronizer
+inside the block. Hold it low for at least 20 ns with both clocks running. At
+power-up assert both together. :doc:`interface` gives what each reset alone
+does to traffic on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Leaves
+   * - ``rst_n``
+     - the core: capture, engine, result link, ``CTRL``, ``STATUS``,
+       ``DROPPED``, the last-burst and power registers, the sequence number,
+       and the core side of the register crossing
+     - the coefficient, accumulator and schedule memories, the burst
+       buffers and the history file
+   * - ``cfg_rst_n``
+     - the configuration side of the register crossing and ``reg_ack``
+     - the core, which runs on, and ``reg_rdata``
+
+Scan
+----
+
+The block has full scan in eight chains, stitched by location after
+placement. ``scan_in[c]`` and ``scan_out[c]`` are the ends of chain c, and
+``scan_en`` selects shift for every chain. Each stage inverts, because the
+ASAP7 scan flip-flop has only an inverted output. A lockup latch (DLLx1)
+joins the ``cfg_clk`` registers at the head of chain 7 to its ``clk``
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain (r05 shift simulation of r04)
+     - Flip-flops
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - 806
+     - true
+   * - 1 to 6
+     - 807
+     - inverted
+   * - 7
+     - 807, starting with the ``cfg_clk`` registers, one lockup latch
+     - inverted
+
+To shift, set ``scan_en`` to 1, keep ``rst_n`` and ``cfg_rst_n`` high, hold
+the functional inputs, and run both clocks at 10 ns in phase. Every clock
+gate passes the clock while ``scan_en`` is high. A load takes 807 cycles
+(8.07 us). ``scripts/scan_shift.sh`` simulates exactly this setup on the
+routed netlist.
+
+Power and IR drop
+-----------------
+
+The power of the sustained workload (bench ``workload``, ``clk`` at 889 ps
+and ``cfg_clk`` at 5.0 ns) at TT is an estimate, because the SRAM models have
+typical views only and their power is the kit's Liberty figure plus the
+specification's figure for each macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at TT, workload (r05)
+     - mW
+   * - clock network
+     - 6.6
+   * - sequential cells
+     - 7.6
+   * - combinational cells
+     - 10.2
+   * - SRAM macros
+     - 40.2
+   * - total
+     - 64.5
+
+The static IR drop is measured from ideal supplies at the block's M9 pins.
+In the chip the drop of your grid up to those pins adds to the block's own,
+and the 3% limit per rail covers the sum. Your grid may therefore drop no
+more than 3% less the block's figure at the block's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static IR drop of the block (r05)
+     - VDD
+     - VSS
+   * - as routed in r04, M7 and M8 every 21.6 um
+     - 4.97% (34.8 mV)
+     - 3.64% (25.5 mV)
+
+The worst drop is at the schedule macros on the south edge. Both rails are
+over the limit on their own, so r04 leaves your grid no margin. The flow's
+own analysis of the denser M7 and M8 grid gave 3.50% on VDD and 2.76% on
+VSS, against 6.44% and 4.91% for the grid as routed, so that grid is expected
+to come within the limit. Sign-off has not judged it yet.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the final database of the flow
+into ``build/views``. It copies the GDS, then runs ``flow/views.tcl`` in one
+OpenROAD session for each corner, which extracts the parasitics with the
+kit's rules, writes the SPEF, and writes a Liberty timing model of the
+extracted block. The session at SS also writes the LEF, the netlist and the
+SDC. The LEF and the two Liberty files are committed under ``views/``. The
+others are built, because netlists, routed databases, GDS and SPEF are not
+kept in the repository. The views of r04 were written by ``flow/views.tcl``
+in run r05, one session for each corner. ``make views`` itself has not been
+run yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+     - Where
+   * - GDS
+     - the routed layout
+     - built
+   * - LEF
+     - abstract with pins, M9 supply pins and obstructions
+     - ``views/``
+   * - Liberty, SS and FF
+     - timing model of the extracted block at each corner
+     - ``views/``
+   * - netlist
+     - the routed Verilog netlist, with the scan chains
+     - built
+   * - SPEF, SS and FF
+     - extracted parasitics at each corner
+     - built
+   * - SDC
+     - constraints of each mode, ``func`` and ``shift``
+     - built
