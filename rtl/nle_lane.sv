@@ -487,11 +487,20 @@ module nle_lane
   logic signed [ACC_W-1:0]   acc_re_c10;
   logic signed [ACC_W-1:0]   acc_im_c10;
 
+  // Load zero in place of the stored accumulator on the first visit of a
+  // burst, because that word is unwritten after power-up. An overwrite select
+  // after the adder is merged into the adder by synthesis and then passes the
+  // unknown word on in a four-state gate simulation.
   always_ff @(posedge lane_clk) begin
     corr_q_re_c10 <= corr_round_re;
     corr_q_im_c10 <= corr_round_im;
-    acc_re_c10 <= read_word_c9[A_RE_LSB +: ACC_W];
-    acc_im_c10 <= read_word_c9[A_IM_LSB +: ACC_W];
+    if (control[9].first) begin
+      acc_re_c10 <= '0;
+      acc_im_c10 <= '0;
+    end else begin
+      acc_re_c10 <= read_word_c9[A_RE_LSB +: ACC_W];
+      acc_im_c10 <= read_word_c9[A_IM_LSB +: ACC_W];
+    end
   end
 
   // c10: resolve each product, c11: estimate term sums
@@ -510,7 +519,7 @@ module nle_lane
     est_term_im_c12 <= est_product_c11[2] + est_product_c11[3];
   end
 
-  // c10: saturating accumulate or overwrite
+  // c10: saturating accumulate
   localparam logic signed [ACC_W:0] ACC_MAX = (ACC_W+1)'(2 ** (ACC_W - 1) - 1);
   localparam logic signed [ACC_W:0] ACC_MIN = -(ACC_W+1)'(2 ** (ACC_W - 1));
 
@@ -542,12 +551,6 @@ module nle_lane
     end else if (acc_sum_im < ACC_MIN) begin
       acc_new_im = ACC_W'(ACC_MIN);
       acc_clip_im = 1'b1;
-    end
-    if (control[10].first) begin
-      acc_new_re = ACC_W'(corr_q_re_c10);
-      acc_new_im = ACC_W'(corr_q_im_c10);
-      acc_clip_re = 1'b0;
-      acc_clip_im = 1'b0;
     end
   end
 
