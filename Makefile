@@ -93,7 +93,6 @@ history-report:
 	ODB=$(FINAL_ODB) SDC=$(FINAL_SDC) CORNER=slow WORK=$(HISTORY_WORK) openroad -threads 4 -exit -no_init scripts/history_ports.tcl
 	ODB=$(FINAL_ODB) SDC=$(FINAL_SDC) CORNER=fast WORK=$(HISTORY_WORK) openroad -threads 4 -exit -no_init scripts/history_ports.tcl
 	ODB=$(FINAL_ODB) WORK=$(HISTORY_WORK) RUN=$(RUN) REPORT=$(HISTORY_REPORT) xvfb-run -a openroad -threads 4 -exit -no_init scripts/history_ports.tcl
-	convert $(basename $(HISTORY_REPORT)).png -colors 32 $(basename $(HISTORY_REPORT)).png
 
 # Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
 views: final

@@ -25,13 +25,17 @@ proc eco_report {label} {
 }
 
 # Extract the routed wires with resistive vias
-# The technology LEF gives the cut layers no resistance, so without these
-# figures the extraction leaves out every via and reads slews low. They are
-# the per-cut figures of the platform's parasitics estimate (setRC.tcl).
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+# The extracted wires reach the timing corners only through a SPEF read
+# for each corner.
+source [file join $::env(CORYDON_FLOW) via_resistance.tcl]
+proc eco_extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  }
 }
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_extract
 eco_report "routed"
 
 # Record the cells before repair
@@ -80,20 +84,25 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $changed new or resized cells, $ripped nets to route again"
-global_route -end_incremental -allow_congestion
 
 # Route the changed nets
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend route_args -or_seed $::env(OR_SEED)
+# With nothing changed, the routed layout is kept as it is.
+if {$changed > 0} {
+  global_route -end_incremental -allow_congestion
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
+  if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$route_args
+} else {
+  global_route -end_incremental -allow_congestion
 }
-detailed_route {*}$route_args
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_extract
 eco_report "after ECO"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -5,3 +5,6 @@
 # static IR analysis of the final report (PSM-0021).
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Give the vias their resistance, as the routed ECO does
+source [file join $::env(CORYDON_FLOW) via_resistance.tcl]

@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_VARIANT=base \
   NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place cts route eco final flow-clean
+.PHONY: synth floorplan place cts grt route eco final flow-clean
 
 # Synthesis maps to LVT alone, then the netlist is loaded with both flavours
 synth:
@@ -33,7 +33,10 @@ place: floorplan
 cts: place
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" cts
 
-route: cts
+grt: cts
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" grt
+
+route: grt
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" route
 
 # Routed ECO, written over 5_route.odb (see flow/eco.tcl)
