@@ -65,7 +65,7 @@ FINAL_SDC := $(FLOW_RESULTS)/6_final.sdc
 CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
 VIEWS := $(BUILD)/views
 
-signoff: final
+signoff: views
 	@status=0; \
 	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/corydon_nle || status=1; \
 	$(MAKE) --no-print-directory scripts-check || status=1; \
@@ -80,6 +80,7 @@ scripts-check:
 	scripts/xcheck.sh || status=1; \
 	scripts/xcheck.sh --netlist $(FLOW_RESULTS)/1_2_yosys.v || status=1; \
 	scripts/scan_shift.sh $(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory views-compare || status=1; \
 	exit $$status
 
 # History file by read port, from the routed database of run RUN
@@ -94,9 +95,27 @@ history-report:
 	ODB=$(FINAL_ODB) SDC=$(FINAL_SDC) CORNER=fast WORK=$(HISTORY_WORK) openroad -threads 4 -exit -no_init scripts/history_ports.tcl
 	ODB=$(FINAL_ODB) WORK=$(HISTORY_WORK) RUN=$(RUN) REPORT=$(HISTORY_REPORT) xvfb-run -a openroad -threads 4 -exit -no_init scripts/history_ports.tcl
 
-# Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
+# Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode
+# The kit's extraction rules hold one process corner, so the flow's SPEF file
+# serves both corners.
 views: final
 	mkdir -p $(VIEWS)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/corydon_nle.gds
-	ODB=$(FINAL_ODB) SDC=$(FINAL_SDC) CORNER=slow OUT=$(VIEWS) openroad -exit -no_init flow/views.tcl
-	ODB=$(FINAL_ODB) SDC=$(FINAL_SDC) CORNER=fast OUT=$(VIEWS) openroad -exit -no_init flow/views.tcl
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/corydon_nle_slow.spef
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/corydon_nle_fast.spef
+	ODB=$(FINAL_ODB) SDC=constraints/corydon_nle_func.sdc CORNER=slow OUT=$(VIEWS) openroad -threads 4 -exit -no_init flow/views.tcl
+	ODB=$(FINAL_ODB) SDC=constraints/corydon_nle_func.sdc CORNER=fast OUT=$(VIEWS) openroad -threads 4 -exit -no_init flow/views.tcl
+	ODB=$(FINAL_ODB) SDC=constraints/corydon_nle_func.sdc MODE=func OUT=$(VIEWS) openroad -threads 4 -exit -no_init flow/views.tcl
+	ODB=$(FINAL_ODB) SDC=constraints/corydon_nle_shift.sdc MODE=shift OUT=$(VIEWS) openroad -threads 4 -exit -no_init flow/views.tcl
+
+.PHONY: views-compare views-release
+
+# Timing models against flat timing, one corner a session
+views-compare:
+	CORNER=slow VIEWS=$(VIEWS) ODB=$(FINAL_ODB) openroad -threads 4 -exit -no_init scripts/compare_views.tcl
+	CORNER=fast VIEWS=$(VIEWS) ODB=$(FINAL_ODB) openroad -threads 4 -exit -no_init scripts/compare_views.tcl
+
+# Committed LEF and Liberty, refreshed from build/views once they compare clean
+views-release: views-compare
+	mkdir -p views
+	cp $(VIEWS)/corydon_nle.lef $(VIEWS)/corydon_nle_slow.lib $(VIEWS)/corydon_nle_fast.lib views/

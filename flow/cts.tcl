@@ -11,7 +11,7 @@
 # and the tree builder balances a subtree behind each of them. The lane gates
 # drive about 980 registers each and the history entry gates a few each.
 #
-# The ten SRAM clock pins of the eight macros are taken off their nets before the tree is
+# The twelve SRAM clock pins of the eight macros are taken off their nets before the tree is
 # built. Left on, they would be grouped into a separate macro tree whose
 # arrival differs from that of the registers around them. After the tree,
 # each macro gets a buffer of its own on the level above the leaves of its

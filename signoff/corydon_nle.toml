@@ -78,3 +78,64 @@ reason = "no register or window word has a field above bit 25 (interface, regist
 # Power workload
 [power]
 workload = "test=workload"
+
+# Committed hand-off views, refreshed by make views-release
+[[rebuilt]]
+committed = "views/corydon_nle.lef"
+built = "build/views/corydon_nle.lef"
+
+[[rebuilt]]
+committed = "views/corydon_nle_*.lib"
+built = "build/views/corydon_nle_*.lib"
+
+# Faults for the project's own checks
+# Each build changes a file of the copy in place, and each command is the
+# check as the Makefile runs it.
+[[fault]]
+name = "floorplan_pin_edge"
+build = "openroad -exit -no_init tests/faults/floorplan_pin_edge.tcl"
+command = "env ODB=build/flow/base/results/asap7/corydon_nle/base/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "check_floorplan: FAIL port done is on the west edge, not east"
+needs = ["build/flow/base/results/asap7/corydon_nle/base/6_final.odb"]
+
+[[fault]]
+name = "slvt_swap"
+build = "openroad -exit -no_init tests/faults/slvt_swap.tcl"
+command = "env ODB=build/flow/base/results/asap7/corydon_nle/base/6_final.odb openroad -exit -no_init scripts/slvt_share.tcl"
+says = "slvt_share: FAIL"
+needs = ["build/flow/base/results/asap7/corydon_nle/base/6_final.odb"]
+
+[[fault]]
+name = "history_port_name"
+build = "openroad -exit -no_init tests/faults/history_port_name.tcl"
+command = "make history-report RUN=fault HISTORY_REPORT=build/history/history_ports.rst"
+says = "history_ports: FAIL found 23 read ports"
+needs = ["build/flow/base/results/asap7/corydon_nle/base/6_final.odb"]
+
+[[fault]]
+name = "clock_tree_removed"
+build = "openroad -exit -no_init tests/faults/clock_tree_removed.tcl"
+command = "env ODB=build/flow/base/results/asap7/corydon_nle/base/4_cts.odb openroad -exit -no_init scripts/clock_report.tcl"
+says = "clock_report: ERROR clock cfg_clk has no clock tree"
+needs = ["build/flow/base/results/asap7/corydon_nle/base/4_cts.odb"]
+
+[[fault]]
+name = "xcheck_res_valid_reset"
+patch = "tests/faults/xcheck_res_valid_reset.patch"
+command = "scripts/xcheck.sh"
+says = "res_valid is unknown"
+
+[[fault]]
+name = "scan_enable_low"
+build = "openroad -exit -no_init tests/faults/scan_enable_low.tcl"
+command = "scripts/scan_shift.sh build/flow/base/results/asap7/corydon_nle/base/6_final.odb"
+says = "scan_shift: chain 3 has"
+needs = ["build/flow/base/results/asap7/corydon_nle/base/6_final.odb"]
+
+[[fault]]
+name = "model_arc"
+build = "tclsh tests/faults/model_arc.tcl"
+command = "make views-compare"
+says = "compare_views: ing_valid clk setup_rising rise model"
+needs = ["build/flow/base/results/asap7/corydon_nle/base/6_final.odb", "build/views/corydon_nle_slow.spef", "build/views/corydon_nle_fast.spef"]
+release = true
