@@ -12,7 +12,7 @@ BENCH_FILES := tb/cells/ICGx1_ASAP7_75t_L.v $(wildcard tb/macros/*.v) model/nle_
 TESTS := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "").split()[0] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 SEED ?= 1
 
-.PHONY: all bench lint test ci-bench ci-place ci-early ci-floorplan signoff scripts-check views clean history-report
+.PHONY: all bench lint test ci-bench ci-place ci-early ci-floorplan signoff scripts-check views clean history-report picture
 
 all: bench
 
@@ -94,6 +94,10 @@ history-report:
 	ODB=$(FINAL_ODB) SDC=$(FINAL_SDC) CORNER=slow WORK=$(HISTORY_WORK) openroad -threads 4 -exit -no_init scripts/history_ports.tcl
 	ODB=$(FINAL_ODB) SDC=$(FINAL_SDC) CORNER=fast WORK=$(HISTORY_WORK) openroad -threads 4 -exit -no_init scripts/history_ports.tcl
 	ODB=$(FINAL_ODB) WORK=$(HISTORY_WORK) RUN=$(RUN) REPORT=$(HISTORY_REPORT) xvfb-run -a openroad -threads 4 -exit -no_init scripts/history_ports.tcl
+
+# Routed picture for runs/, without the power grid
+picture:
+	ODB=$(FINAL_ODB) PICTURE=runs/routed.png xvfb-run -a openroad -threads 4 -exit -no_init scripts/layout_picture.tcl
 
 # Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode
 # The kit's extraction rules hold one process corner, so the flow's SPEF file

@@ -24,18 +24,18 @@ proc eco_report {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# Extract the routed wires with resistive vias
-# The extracted wires reach the timing corners only through a SPEF read
-# for each corner.
-source [file join $::env(CORYDON_FLOW) via_resistance.tcl]
-proc eco_extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
-  }
+# Extract the routed wires in a session of its own
+# extract_parasitics drops the router's patches from the database in
+# memory, and a database written after it breaks the spacing rules wherever
+# a patch stood. The extracted wires reach the timing corners only through a
+# SPEF read for each corner.
+set ::env(ECO_ODB) $::env(RESULTS_DIR)/5_3_fillcell.odb
+set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_4_eco.spef
+exec openroad -exit -no_init -threads $::env(NUM_CORES) \
+  [file join $::env(CORYDON_FLOW) eco_extract.tcl] >@ stdout 2>@ stderr
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
-eco_extract
 eco_report "routed"
 
 # Record the cells before repair
@@ -86,23 +86,20 @@ foreach inst [$block getInsts] {
 puts "ECO: $changed new or resized cells, $ripped nets to route again"
 
 # Route the changed nets
-# With nothing changed, the routed layout is kept as it is.
-if {$changed > 0} {
-  global_route -end_incremental -allow_congestion
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
-  if {[env_var_exists_and_non_empty OR_SEED]} {
-    lappend route_args -or_seed $::env(OR_SEED)
-  }
-  detailed_route {*}$route_args
-} else {
-  global_route -end_incremental -allow_congestion
+# With nothing changed, 5_route.odb stays the routed database as it is.
+if {$changed == 0} {
+  puts "ECO: nothing to repair, 5_route.odb is kept"
+  exit 0
 }
+global_route -end_incremental -allow_congestion
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
-
-eco_extract
-eco_report "after ECO"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

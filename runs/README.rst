@@ -6,9 +6,12 @@ figures are at SS (0.63 V, 100 C) with 5% OCV and 25 ps of setup
 uncertainty; area is the standard-cell area.
 
 ``signoff.csv`` is written by ``signoff run signoff/corydon_nle.toml
---record`` and holds the figures of run r05. The pictures are the flow's own
-report images and an OpenROAD screenshot, scaled down with ImageMagick
-``convert -resize 300x -colors 32``.
+--record`` and holds the figures of run r08. ``routed.png`` and
+``history_ports.png`` are written by ``make picture`` and ``make
+history-report RUN=r07`` from the r07 layout. ``placed.png``,
+``r04-congestion.png`` and ``r05-ir-drop.png`` are the flow's own report
+images of earlier runs, scaled down with ImageMagick ``convert -resize 300x
+-colors 32``.
 
 .. list-table::
    :header-rows: 1
@@ -85,3 +88,48 @@ report images and an OpenROAD screenshot, scaled down with ImageMagick
      - n/a
      - pass
      - 8,184
+   * - r06
+     - 986cf7b
+     - clock trees, hold buffers 4,110 after repair
+     - +1.0
+     - 0
+     - +11.8
+     - n/a
+     - n/a
+     - not recorded
+   * - r06
+     - 986cf7b
+     - global route, 59,919 cells (stopped for the RTL change of r07)
+     - -0.14
+     - -0.14
+     - +11.4
+     - 0
+     - n/a
+     - 7,927
+   * - r07
+     - b3b9ca1
+     - clock trees, 3,756 hold buffers
+     - +0.6
+     - 0
+     - +12.0
+     - n/a
+     - n/a
+     - 7,586
+   * - r07
+     - b3b9ca1
+     - global route, 59,311 cells
+     - +0.19
+     - 0
+     - +12.0
+     - 0
+     - n/a
+     - 7,876
+   * - r07
+     - b3b9ca1
+     - detailed route (0 violations), ECO with nothing to repair, GDS
+     - +20.2
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 7,876

@@ -238,10 +238,11 @@ if {$corner ne ""} {
     # Extract, then read the SPEF back, because extraction alone leaves the
     # timer without parasitics
     puts "history_ports: extracting the parasitics of $routed routed nets"
+    source [file join [file dirname [info script]] .. flow via_resistance.tcl]
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set spef $work/history_ports.$corner.spef
     write_spef $spef
-    set parasitics "extracted with the kit's rcx_patterns.rules"
+    set parasitics "extracted with the kit's rcx_patterns.rules and the flow's via resistance"
   }
   puts "history_ports: reading $spef"
   read_spef $spef
