@@ -8,11 +8,10 @@ from the south. These notes give you what you need to place it in the chip
 and to close the chip around it. The function and the ports are specified in
 :doc:`interface`, and the floorplan and budgets are derived in :doc:`plan`.
 
-The layout figures come from run r04 (the routed layout of commit a5d5839)
-and the sign-off figures from run r05 (``signoff run`` on that layout). Each
-table names its run. The next layout will change the outline, the pin
-positions and the power grid, so take the figures from the table of the run
-that made the views you use.
+The layout figures come from run r07, the routed layout of the RTL of
+commit b3b9ca1, and the sign-off figures from sign-off run r08 of the r07
+layout. The views in ``views/`` were written from the same layout. Each
+table names its run.
 
 Outline and pins
 ----------------
@@ -21,7 +20,7 @@ Outline and pins
    :header-rows: 1
 
    * - Item
-     - Figure (r04)
+     - Figure (r07)
    * - die
      - 122.04 by 183.06 um, origin at the south-west corner
    * - core
@@ -35,7 +34,8 @@ Every signal pin is a shape 0.024 um wide that reaches 0.084 um in from the
 die edge, on M4 along the west and east edges and on M5 along the south
 edge. The flow places each interface within its own region of an edge. The
 order of the bits within a bus is left to the pin placer, so take the exact
-positions from the LEF.
+positions from the LEF. The positions below are the centres of the pin
+shapes.
 
 .. list-table::
    :header-rows: 1
@@ -43,23 +43,23 @@ positions from the LEF.
    * - Interface
      - Edge, layer
      - Region rule
-     - Pins in r04
+     - Pins in r07
    * - ``ing_valid``, ``ing_last``, ``ing_data[159:0]``
      - west, M4
      - level with the decision and error buffers (y 25.39 to 157.44 um)
-     - y 27.08 to 149.87 um
+     - y 41.10 to 149.68 um
    * - ``res_valid``, ``res_ready``, ``res_data[63:0]``, ``done``
      - east, M4
      - 30% to 70% of the height (y 54.92 to 128.14 um)
-     - y 54.92 to 118.09 um
+     - y 54.92 to 92.46 um
    * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south, M5
      - 5% to 35% of the width (x 6.10 to 42.71 um)
-     - x 6.16 to 42.64 um
+     - x 9.42 to 42.64 um
    * - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``
      - south, M5
      - 40% to 55% of the width (x 48.82 to 67.12 um)
-     - ``clk`` 48.88, ``cfg_clk`` 57.71, ``rst_n`` 66.44, ``cfg_rst_n``
+     - ``clk`` 48.88, ``cfg_clk`` 54.06, ``cfg_rst_n`` 62.99, ``rst_n``
        67.12 um
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
        ``reg_rdata``
@@ -73,9 +73,11 @@ Layers and power
 The block routes its signals on M2 to M7 and uses M8 and M9 for supplies
 only. The grid that the block builds for itself has M1 and M2 rails on every
 row, M5 and M6 straps in pairs every 5.4 um, and M7, M8 and M9 straps in
-pairs every 10.8 um. The M7
-straps carry the via stacks from M6 to M8, because both of those run
-horizontally.
+pairs every 10.8 um. Each SRAM macro has M5 straps of its own, a pair every
+0.54 um across its M4 supply pins. The M7 straps carry the via stacks from
+M6 to M8, because both of those run horizontally. The first M8 pair lies
+against the south core edge, so both supplies cross the schedule macros
+there.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +92,11 @@ horizontally.
      - signals
    * - M4
      - signals, the west and east pins, the SRAM pins
-   * - M5, M6, M7
-     - signals and supply straps, the south pins on M5
+   * - M5
+     - signals, supply straps in the core and over the SRAM macros, the
+       south pins
+   * - M6, M7
+     - signals and supply straps
    * - M8
      - supply straps, horizontal
    * - M9
@@ -107,20 +112,19 @@ M9 over the block, its straps must lie exactly on the block's, net for net.
 .. list-table::
    :header-rows: 1
 
-   * - M9 supply pins (r04)
+   * - M9 supply pins (r07)
      - Figure
    * - width
      - 1.6 um
    * - extent in y
-     - 2.151 to 180.909 um
+     - VSS 1.760 to 180.909 um, VDD 2.151 to 180.909 um
    * - VSS strap centres
      - x = 4.16 + 10.8·k um, k = 0 to 10
    * - VDD strap centres
      - x = 9.56 + 10.8·k um, k = 0 to 10
 
-In r04 the M7 and M8 straps were a pair every 21.6 um. The power grid script
-now builds them every 10.8 um, which the next layout will show. The M9 pitch
-and offset are unchanged.
+The VSS straps reach 0.39 um further south than the VDD straps, down to the
+first M8 strap, which is VSS.
 
 Clocks
 ------
@@ -144,20 +148,20 @@ adjustment.
      - at TT
      - at FF
    * - ``clk``
-     - 338.8 ps
-     - 252.5 ps
-     - 203.9 ps
+     - 333.2 ps
+     - 246.6 ps
+     - 197.6 ps
    * - ``cfg_clk``
-     - 69.0 ps
-     - 51.4 ps
-     - 41.2 ps
+     - 69.7 ps
+     - 51.7 ps
+     - 41.3 ps
 
-These figures are from r05, with extracted parasitics. The registers on port
-paths arrive within 22.8 ps of the mean on ``clk`` at SS (17.0 ps at TT,
-18.6 ps at FF) and within 1.8 ps on ``cfg_clk``, against a limit of 44.4 ps
-and 250 ps. Inside the block, the ``clk`` registers arrived between 347.1 and
-455.6 ps at SS in the clock-tree report of r04, which uses placement
-parasitics and no derate.
+These figures are from sign-off run r08 of the r07 layout, with extracted
+parasitics. The registers on port paths arrive within 24.3 ps of the mean
+on ``clk`` at SS (17.1 ps at TT, 13.2 ps at FF) and within 1.1 ps on
+``cfg_clk``, against a limit of 44.4 ps and 250 ps. Inside the block, the
+``clk`` registers arrived between 350.9 and 440.4 ps at SS in the clock-tree
+report of r07, which uses placement parasitics and no derate.
 
 Port timing by mode
 -------------------
@@ -267,23 +271,21 @@ Scan
 
 The block has full scan in eight chains, stitched by location after
 placement. ``scan_in[c]`` and ``scan_out[c]`` are the ends of chain c, and
-``scan_en`` selects shift for every chain. Each stage inverts, because the
-ASAP7 scan flip-flop has only an inverted output. A lockup latch (DLLx1)
-joins the ``cfg_clk`` registers at the head of chain 7 to its ``clk``
-registers.
+``scan_en`` selects shift for every chain. It enters one buffer tree inside
+the block, which drives the scan enable of every flip-flop and the test
+enable of every clock gate. Each stage inverts, because the ASAP7 scan
+flip-flop has only an inverted output. A lockup latch (DLLx1) joins the
+``cfg_clk`` registers at the head of chain 7 to its ``clk`` registers.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chain (r05 shift simulation of r04)
+   * - Chain (shift simulation of r07)
      - Flip-flops
      - ``scan_out`` against ``scan_in``
-   * - 0
+   * - 0 to 6
      - 806
      - true
-   * - 1 to 6
-     - 807
-     - inverted
    * - 7
      - 807, starting with the ``cfg_clk`` registers, one lockup latch
      - inverted
@@ -305,18 +307,18 @@ specification's figure for each macro.
 .. list-table::
    :header-rows: 1
 
-   * - Power at TT, workload (r05)
+   * - Power at TT, workload (r08)
      - mW
    * - clock network
-     - 6.6
+     - 6.4
    * - sequential cells
      - 7.6
    * - combinational cells
-     - 10.2
+     - 9.4
    * - SRAM macros
      - 40.2
    * - total
-     - 64.5
+     - 63.5
 
 The static IR drop is measured from ideal supplies at the block's M9 pins.
 In the chip the drop of your grid up to those pins adds to the block's own,
@@ -326,32 +328,43 @@ more than 3% less the block's figure at the block's pins.
 .. list-table::
    :header-rows: 1
 
-   * - Static IR drop of the block (r05)
+   * - Static IR drop of the block (r08)
      - VDD
      - VSS
-   * - as routed in r04, M7 and M8 every 21.6 um
-     - 4.97% (34.8 mV)
-     - 3.64% (25.5 mV)
+   * - as routed in r07
+     - 1.93% (13.5 mV)
+     - 1.11% (7.8 mV)
 
-The worst drop is at the schedule macros on the south edge. Both rails are
-over the limit on their own, so r04 leaves your grid no margin. The flow's
-own analysis of the denser M7 and M8 grid gave 3.50% on VDD and 2.76% on
-VSS, against 6.44% and 4.91% for the grid as routed, so that grid is expected
-to come within the limit. Sign-off has not judged it yet.
+The worst VDD drop is at the west schedule macro on the south edge, and the
+worst VSS drop is at the clock buffer of an SRAM macro, at (52.0, 48.1) um.
+Both rails are within the limit on their own, which leaves your grid 1.07%
+of the supply on VDD and 1.89% on VSS at the block's pins.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the final database of the flow
-into ``build/views``. It copies the GDS, then runs ``flow/views.tcl`` in one
-OpenROAD session for each corner, which extracts the parasitics with the
-kit's rules, writes the SPEF, and writes a Liberty timing model of the
-extracted block. The session at SS also writes the LEF, the netlist and the
-SDC. The LEF and the two Liberty files are committed under ``views/``. The
-others are built, because netlists, routed databases, GDS and SPEF are not
-kept in the repository. The views of r04 were written by ``flow/views.tcl``
-in run r05, one session for each corner. ``make views`` itself has not been
-run yet.
+into ``build/views``. It copies the GDS, and the flow's SPEF under the name of
+each corner, because the kit's extraction rules hold one process corner. It
+then runs ``flow/views.tcl`` in one OpenROAD session for each corner, which
+writes a Liberty timing model of the routed block, and in one session for
+each mode, which writes that mode's SDC. The session at SS also writes the
+LEF and the netlist. The models carry no input drivers, so your chip timing
+adds the real driver of each input, and each clock-to-output table gives the
+flat delay of the routed block at the output load.
+
+``make views-compare`` times every setup, hold and clock-to-output arc of
+each model against the routed netlist with its parasitics, and fails on a
+difference over 1 ps or a missing arc. ``make views-release`` then copies
+the LEF and the two Liberty files into ``views/``. The committed views were
+written from the r07 layout, and their comparison passed at both corners:
+
+.. code-block:: text
+
+   compare_views: 1058 arcs, largest difference 0.097 ps, 0 misses   (SS)
+   compare_views: 1058 arcs, largest difference 0.055 ps, 0 misses   (FF)
+
+The GDS, netlist, SPEF and SDC are built and not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +385,8 @@ run yet.
      - the routed Verilog netlist, with the scan chains
      - built
    * - SPEF, SS and FF
-     - extracted parasitics at each corner
+     - the flow's extracted parasitics, one file under the name of each
+       corner
      - built
    * - SDC
      - constraints of each mode, ``func`` and ``shift``

@@ -276,22 +276,31 @@ resistance, because the kit's default clock wire value is close to M2 and
 overstates the insertion delay of a tree that is routed on M4 to M7. The 79
 clock gates are sinks of the root tree, and a subtree is balanced behind each
 of them. The lane gates drive about 1,000 registers each, the history entry
-gates a few each. The current clock-tree script turns every gate with more
-than 100 registers into an ICGx4 before the tree is built, so that the large
-subtrees start from a fast edge. Run r04 had ICGx1 gates throughout.
+gates a few each. Every gate with more than 100 registers is turned into an
+ICGx4 before the tree is built, so that the large subtrees start from a fast
+edge. In r07 these are seven gates: the four lane gates, the ingress capture
+gate, the sequencer's error-word gate and the sum unit's pipeline gate. A
+trial tree that kept ICGx1 gates throughout gave 110.3 ps of register skew
+and one port register 46.5 ps from the mean, beyond its 44.4 ps bound.
 
-The twelve SRAM clock pins of the eight macros are taken off their nets before the tree is built,
-because the tree builder would otherwise put them on a macro tree of their
-own whose arrival differs from that of the registers that feed them. After
-the tree, each macro gets a buffer of its own beside its clock pin, driven
-from the level above the leaves of its clock (``clk``, or the lane gate for
-an accumulator macro).
+The twelve SRAM clock pins of the eight macros are taken off their nets
+before the tree is built, because the tree builder would otherwise put them
+on a macro tree of their own whose arrival differs from that of the
+registers that feed them. After the tree, each macro gets a buffer of its
+own beside its clock pin, driven from the level above the leaves of its
+clock (``clk``, or the lane gate for an accumulator macro).
 
 Port registers must arrive within 5% of the period or 30 ps of the mean
 register arrival. After the tree the constraints are read again with the
 clock propagated, so port delays count from that mean, and timing is
-repaired for setup at SS and for hold at SS and FF with the hold margin of
-the flow configuration (15 ps in r04, 12 ps in the current configuration).
+repaired for setup at SS and for hold at SS and FF with a hold margin of
+12 ps. The margin covers the 10 ps by which the worst hold slack fell from
+global route to sign-off at FF on the r04 layout (+14.9 ps to +4.6 ps).
+
+Repair keeps slew and capacitance within 80% of their limits at placement,
+after the tree and at global route. The extracted wires of the routed block
+are longer than the estimates of those stages, and with repair to the full
+limit the r04 layout had 39 pins over the slew limit at sign-off.
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
@@ -300,10 +309,10 @@ A register-to-register path at SS has 889 ps, less 25 ps of setup
 uncertainty. The 5% derates also act on the clock paths, late on the launch
 side and early on the capture side, over the part of the tree that the two
 registers do not have in common. A path between registers that have only the
-root in common therefore loses about 10% of the insertion delay, 34 ps at the
-r05 mean of 339 ps, so every buffer level that the tree does not need costs
-setup slack. The spread between the gate subtrees shows after the tree as
-hold violations, which repair fixes with buffers. The port delays count from
+root in common therefore loses about 10% of the insertion delay, 33 ps at
+the r08 mean of 333 ps, so every buffer level that the tree does not need
+costs setup slack. The spread between the gate subtrees shows after the tree
+as hold violations, which repair fixes with buffers. The port delays count from
 the mean arrival, so the insertion delay costs the port budgets nothing, but
 a port register that arrives away from the mean loses the difference. That
 difference is the one limit on the tree.
@@ -316,22 +325,22 @@ difference is the one limit on the tree.
      - Figure
    * - port registers against the mean arrival, ``clk``
      - 5% of the period, 44.4 ps
-     - 22.8 ps at SS, 18.6 ps at FF (r05)
+     - 24.3 ps at SS, 13.2 ps at FF (r08)
    * - port registers against the mean arrival, ``cfg_clk``
      - 5% of the period, 250 ps
-     - 1.8 ps (r05)
+     - 1.1 ps (r08)
    * - clock slew at TT
      - 60 ps
-     - 29.2 ps (r05)
+     - 30.0 ps (r08)
    * - insertion delay of ``clk``, mean at SS
      - none, given to the chip for balancing
-     - 379.7 ps after the tree (r04), 338.8 ps extracted (r05)
+     - 378.3 ps after the tree (r07), 333.2 ps extracted (r08)
    * - register arrival spread on ``clk`` at SS
      - none, repaired as hold
-     - 347.1 to 455.6 ps (r04), clock skew 97.6 ps (r05)
+     - 350.9 to 440.4 ps after the tree (r07), clock skew 78.0 ps (r08)
    * - hold repair after the tree
      - from the area that the 48% start leaves
-     - 6,323 buffers for -58.2 ps of hold (r04)
+     - 3,756 buffers for -54.6 ps of hold (r07)
 
 Test
 ----
@@ -342,6 +351,27 @@ with the outputs tied low until the flow stitches them. A chain crosses
 between the ``clk`` and ``cfg_clk`` domains only through a lockup latch. In
 shift mode both clocks run at 10 ns. The ASAP7 scan flip-flop has only an
 inverted output, so every chain inverts at each stage.
+
+The ``clk`` registers are cut into eight strips by x. Each chain runs north
+on the west half of its strip and back south on the east half, so both of its
+ends lie near the south scan pins. Inside a strip half the registers are
+ordered by clock gate and then by y, because a chain that stays behind one
+gate sees only the skew inside that gate's subtree and needs fewer hold
+buffers. Gates with fewer than 16 registers (the history entries) share one
+group. Chain 7, the easternmost, starts with the ``cfg_clk`` registers and
+reaches its ``clk`` registers through the lockup latch. With chains ordered
+by location alone, 3,758 of the hold buffers of r04 ended on a scan input,
+and with this order 890 of those of r06. In r07 chains 0 to 6 hold 806
+flip-flops and chain 7 holds 807, and the shift simulation of the routed
+netlist passes on every chain.
+
+``scan_en`` drives the scan enable of every flip-flop and the test enable of
+every clock gate, about 6,500 pins. It is built as a planned tree before
+placement, because the far ends of a net left to repair missed the slew limit
+once the wires were extracted. A leaf buffer drives the enable pins in each
+bin of 5.4 by 10.8 um, and a column buffer drives the leaves of each half
+column. In r07 the tree has 241 leaf buffers under 21 column buffers for
+6,528 pins.
 
 Floorplan
 ---------
@@ -362,39 +392,49 @@ The starting utilization is 48% of the core, low on purpose. Each stored
 history bit drives 24 read trees, and 192 data bits and 24 address buses of
 6 bits converge on the lanes, so the history file needs far more tracks
 than its cells suggest. The area above 48% also takes the repair steps. In
-r04 the standard cells grew from 6,980 um² after synthesis to 8,184 um²
+r07 the standard cells grew from 6,874 um² at the floorplan to 7,876 um²
 routed, with the scan flip-flops, the clock trees and the repair buffers, and
-cells and macros filled 53.4% of the core (r05). Global routing had no
-overflow at that fill (33.1% of the M2 and 39.5% of the M3 resources in
-use), with its hot spot over the history storage.
+cells and macros filled 52% of the core (10,931 um², the flow's final
+report). Global routing had no overflow at that fill, with 37.1% of the M2
+and 41.7% of the M3 resources in use.
 
-The floorplan hook sums the standard cells and the macro outlines of the
-synthesized netlist (A) and solves (W - 2m)(1.5W - 2m) = A / 0.48 for the
-die width, with m = 2.16 um. That gives
-W = (5m + sqrt(m² + 6·A / 0.48)) / 3, which is rounded up to a multiple of
-0.54 um (10 sites), so that 1.5W is a whole number of rows (0.81 um is three)
-and every core edge lies on the site grid. The figures follow the RTL. For
-the RTL of commit a5d5839 (runs r03 to r05) they are as follows.
+The outline was solved once, at the RTL freeze (commit a5d5839), and is
+fixed since, so every later netlist starts near 48% of the same core. The
+floorplan hook summed the standard cells and the macro outlines of the
+synthesized netlist (A) and solved (W - 2m)(1.5W - 2m) = A / 0.48 for the die
+width, with m = 2.16 um. That gives W = (5m + sqrt(m² + 6·A / 0.48)) / 3,
+which is rounded up to a multiple of 0.54 um (10 sites), so that 1.5W is a
+whole number of rows (0.81 um is three) and every core edge lies on the site
+grid. The hook now sets the fixed outline and reports the fill of each
+netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure
-   * - standard cells after synthesis
+     - At the freeze (a5d5839)
+     - Run r07 (b3b9ca1)
+   * - standard cells of the synthesized netlist
      - 6,980 um² (53,701 cells)
+     - 6,874 um² (52,685 cells)
    * - macro outlines
+     - 3,055 um² (8 macros)
      - 3,055 um² (8 macros)
    * - core needed at 48%
      - 20,906 um²
+     - 20,684 um²
    * - W from the formula, rounded up
      - 121.66 um, 122.04 um
+     - fixed at 122.04 um
    * - die
+     - 122.04 by 183.06 um
      - 122.04 by 183.06 um
    * - core
      - 117.72 by 178.74 um, 21,041 um²
+     - 117.72 by 178.74 um, 21,041 um²
    * - starting utilization
      - 47.7%
+     - 47.2%
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -411,7 +451,7 @@ site and row grid.
 
    * - Macro
      - Rule
-     - Lower-left corner in r04 (um)
+     - Lower-left corner in r07 (um)
    * - decision buffer, fakeram7_256x32 (8.36 by 42 um)
      - 12 um from the west core edge, lower half of a stack centred on the
        core middle, R0
@@ -431,7 +471,7 @@ site and row grid.
    * - schedule macros, fakeram7_64x28 (14.63 by 6 um)
      - on the south core edge, pins facing each other across a 10.5 um
        channel centred at 45% of the core width, MY and R0
-     - (35.478, 2.160) MY and (60.102, 2.160) R0
+     - (35.208, 2.160) MY and (60.372, 2.160) R0
 
 The rules follow from the data flow and from pin access.
 
@@ -456,25 +496,25 @@ The rules follow from the data flow and from pin access.
 The schedule channel carries the pins of both macros. Each has 65 signal
 pins on a 6 um edge, so 130 wires leave on M4 into the channel and turn onto
 vertical tracks, which takes about 6.2 um of M5 at its 0.048 um pitch. The
-rest of the channel takes the buffers on those nets. In r04 it held 269
-cells (28 um² of its 60 um², mostly repair buffers and two clock leaf
+rest of the channel takes the buffers on those nets. In r07 it held 240
+cells (21 um² of its 63 um², mostly hold and repair buffers and three clock
 buffers), and the 56 ``lane_pair`` registers that take the schedule words
 sat just west of and above the macros. Both needs fit the 10 um pin
 clearance that every macro keeps. Each macro is snapped down to the
 0.054 um site grid on its own, which can take up to a site off the channel,
 and r04, placed with a 10.0 um channel, ended at 9.99 um. The script
-therefore asks for 10.5 um.
+therefore asks for 10.5 um, and r07 ended at 10.53 um.
 
 Standard cells
 ~~~~~~~~~~~~~~
 
-The placer puts the standard cells without regions or guides. In r04 the
+The placer puts the standard cells without regions or guides. In r07 the
 history storage gathered in a column between the error buffer and the lanes
-(most of its registers within x 37 to 55 um and y 67 to 144 um), beside all
-four lanes, and the global-route hot spot lies over it. Lanes 0 and 1 took
-the north half and lanes 2 and 3 the south half, each beside its accumulator
-macro. The registers of the sum and power unit lie mostly in the middle
-rows east of the history file (median at x 83 um, y 86 um).
+(90% of its registers within x 37 to 53 um and y 70 to 137 um), beside all
+four lanes. Lanes 0 and 1 took the north half and lanes 2 and 3 the south
+half, each beside its accumulator macro. The registers of the sum and power
+unit lie mostly in the middle rows east of the history file (median at
+x 91 um, y 81 um).
 
 Power grid
 ~~~~~~~~~~
@@ -486,31 +526,50 @@ Power grid
      - Straps
    * - M1, M2
      - rails on every row boundary, 0.018 um
-   * - M5, M6
-     - 0.12 um and 0.288 um, a VDD and VSS pair every 5.4 um
+   * - M5
+     - 0.12 um, a VDD and VSS pair every 5.4 um in the core, and a pair
+       every 0.54 um over the M4 supply pins of every SRAM macro
+   * - M6
+     - 0.288 um, a pair every 5.4 um
    * - M7
      - 0.544 um, a pair every 10.8 um
-   * - M8, M9
-     - 1.6 um, a pair every 10.8 um, the supply pins on M9
+   * - M8
+     - 1.6 um, a pair every 10.8 um, the two straps of a pair 2.2 um apart,
+       the first (VSS) 0.4 um above the south core edge
+   * - M9
+     - 1.6 um, a pair every 10.8 um, the supply pins
 
 The M5 straps give each M2 rail a via stack every 5.4 um. M6 and M8 both run
 horizontally, and the grid generator cuts no via between parallel straps
 (PDN-0179 in run r02), so the M7 straps carry the stacks from M6 to M8. The
 cut pitches of the V6, V7 and V8 arrays are set so that the arrays keep the
-via spacing rules, which the generator's default arrays break. The SRAM
-supply pins on M4 are reached from the M5 straps.
+via spacing rules, which the generator's default arrays break.
 
-Run r04 had the M7 and M8 straps every 21.6 um, and r05 measured a static
-drop of 4.97% on VDD and 3.64% on VSS, against 3%, worst at the schedule
-macros on the south edge. There the M5 and M6 straps stop at the macros and
-the nearest M8 and M9 straps are far from the macro pins. Halving the M7 and
-M8 pitch to 10.8 um, the M9 pitch, took the flow's own static analysis of
-the r04 database from 6.44% to 3.50% on VDD and from 4.91% to 2.76% on VSS.
-That analysis reads higher than sign-off's, and scaled to the sign-off
-figures the new grid gives about 2.7% and 2.0%. This is an estimate until
-sign-off judges the next layout. At 10.8 um the M7 straps cover 10% of the
-M7 area, and 5.4 um would double that on a signal layer that the history
-file needs.
+The grid is sized at the schedule macros on the south edge, where the r04
+layout had its worst static drop (4.97% on VDD and 3.64% on VSS in run r05,
+against 3%). Three changes follow from that place.
+
+* Each macro's current enters its M4 supply pins at one point, and every via
+  to M5 is a single cut of 11.8 ohm. With only the core's M5 straps, a pair
+  every 5.4 um, the current ran up to 2.4 um along a 0.096 um M4 pin. Every
+  macro therefore gets M5 straps of its own, a pair every 0.54 um over its
+  pins. They stop on M5, so the core's M6 and M7 straps still cross the
+  macros and take their current. A macro grid with its own M5 and M6 straps
+  left the macros unconnected (PSM-0038), because the core's straps then
+  stopped at the macro grid.
+* With the M8 pair 3.8 um apart, the nearest VDD strap lay 5 um north of the
+  6 um tall schedule macros, and their current came down a single M7 strap.
+  The pair is now 2.2 um apart and starts 0.4 um above the core edge, so a
+  VSS and a VDD strap both cross the macros.
+* The M7 and M8 pitch is 10.8 um, the M9 pitch, in place of 21.6 um. At
+  10.8 um the M7 straps cover 10% of the M7 area, and 5.4 um would double
+  that on a signal layer that the history file needs.
+
+OpenROAD's static analysis of the r04 layout with the kit's sheet and via
+resistances put the drop at 5.27% on VDD and 3.83% on VSS without the macro
+straps, 2.99% and 2.25% with them, and 2.26% and 2.29% with the M8 pair moved
+as well. Sign-off run r08 of the r07 layout measured 1.93% on VDD, still
+worst at the west schedule macro, and 1.11% on VSS, both within the limit.
 
 In a chip the drop of the chip's grid up to the block's M9 pins adds to the
 block's own, so the 3% limit per rail is split between the two levels.
@@ -518,7 +577,7 @@ block's own, so the 3% limit per rail is split between the two levels.
 Budgets
 -------
 
-The figures are the sign-off figures of run r05 on the r04 layout, at SS with
+The figures are those of sign-off run r08 of the r07 layout, at SS with
 extracted parasitics unless the row says otherwise.
 
 .. list-table::
@@ -529,29 +588,29 @@ extracted parasitics unless the row says otherwise.
      - Figure
    * - Ingress pin to first flip-flop
      - 889 - 578 - 25 = 286 ps, about 235 ps after setup and clock derate
-     - met
+     - met, its own slack not measured
    * - Result link and ``done``, clock to pin
      - 889 - 400 - 25 = 464 ps, about 449 ps after the launch derate
-     - met, +231.3 ps at ``res_valid``
+     - met, +219.3 ps at ``res_data[27]``
    * - ``res_ready``, pin to flip-flop
      - 464 ps
-     - met, +19.6 ps, the worst setup path of the block
+     - met, its own slack not measured
    * - Register port
      - 3.0 ns of the 5.0 ns ``cfg_clk`` period
      - met
    * - Register-to-register setup and hold
      - 889 ps with 25 ps setup and 8 ps hold uncertainty, hold also at FF
-     - setup +19.6 ps, hold +4.6 ps at FF
+     - setup +20.2 ps, hold +5.4 ps at FF
    * - Macro read
      - about 240 ps clock to output at SS (typical view, 10% derate),
        registered before any logic
      - estimate, the SRAM views are typical only
    * - Starting utilization
      - 48% of the core
-     - 47.7% (r04)
+     - 47.2% (r07)
    * - Static IR drop
      - 3% of the supply on each rail, split with the chip in a hierarchy
-     - 4.97% on VDD, 3.64% on VSS, open
+     - 1.93% on VDD, 1.11% on VSS
    * - SLVT cells
      - at most 35% of all cells
-     - 0.21%
+     - 0.32% (r07, ``scripts/slvt_share.tcl``)
