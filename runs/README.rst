@@ -133,3 +133,21 @@ images of earlier runs, scaled down with ImageMagick ``convert -resize 300x
      - 0
      - 0
      - 7,876
+   * - r08
+     - d4695a1
+     - whole sign-off of r07: SIGNOFF PASS, 30 checks pass
+     - +20.2
+     - 0
+     - +5.4
+     - n/a
+     - 0
+     - 7,762
+   * - r09
+     - d4695a1
+     - release run of r07: SIGNOFF PASS, 31 checks pass
+     - +20.2
+     - 0
+     - +5.4
+     - n/a
+     - 0
+     - 7,762
