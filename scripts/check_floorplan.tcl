@@ -514,6 +514,65 @@ if {[llength $lengths] == 8} {
   if {$chained == $scan_flops && $longest <= 1.1 * $shortest} { pass $message } else { fail $message }
 }
 
+# Scan enable, traced from each scan flop's SE pin through buffers and
+# inverters to the scan_en port, with an even number of inversions
+proc enable_source {iterm} {
+  set inverted 0
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return "open"
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return [expr {$inverted % 2 ? "inverted" : "scan_en"}]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return "undriven"
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match BUF* $master]} {
+      set iterm [[$driver getInst] findITerm A]
+    } elseif {[string match INV* $master]} {
+      set iterm [[$driver getInst] findITerm A]
+      incr inverted
+    } else {
+      return "driven by $master"
+    }
+  }
+  return "deeper than 30 cells"
+}
+
+set enabled 0
+set first_miss ""
+set misses 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [enable_source [$inst findITerm SE]]
+  if {$source eq "scan_en"} {
+    incr enabled
+  } else {
+    incr misses
+    if {$first_miss eq ""} {
+      set first_miss "[$inst getName] ($source)"
+    }
+  }
+}
+if {$misses} {
+  fail "$misses of [expr {$enabled + $misses}] scan flops take SE from elsewhere than scan_en, first $first_miss"
+} else {
+  pass "$enabled scan flops take SE from scan_en through buffers"
+}
+
 # Verdict
 if {$failures} {
   puts "check_floorplan: FAIL ($failures misses)"

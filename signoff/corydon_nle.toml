@@ -139,3 +139,10 @@ command = "make views-compare"
 says = "compare_views: ing_valid clk setup_rising rise model"
 needs = ["build/flow/base/results/asap7/corydon_nle/base/6_final.odb", "build/views/corydon_nle_slow.spef", "build/views/corydon_nle_fast.spef"]
 release = true
+
+[[fault]]
+name = "scan_enable_open"
+build = "openroad -exit -no_init tests/faults/scan_enable_open.tcl"
+command = "env ODB=build/flow/base/results/asap7/corydon_nle/base/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "scan flops take SE from elsewhere than scan_en"
+needs = ["build/flow/base/results/asap7/corydon_nle/base/6_final.odb"]
