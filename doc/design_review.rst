@@ -112,7 +112,8 @@ column names the test or run that now covers the case. Bench tests are runs of
      - placed timing of the ingress paths, reported in each run record.
        Run r02 found the synchronous reset of the ``ing_valid`` register
        ahead of its flip-flop as an AND2. That register has no reset since
-       run r03, and a registered reset masks it instead
+       run r03, and the register port's core active flag, a flip-flop
+       cleared by the core reset, masks it instead
    * - DR-11
      - The 1.5 aspect was applied to the core, so a core margin made the die
        about 1.46 to 1.48.
