@@ -151,3 +151,12 @@ images of earlier runs, scaled down with ImageMagick ``convert -resize 300x
      - n/a
      - 0
      - 7,762
+   * - r10
+     - 82f10aa
+     - make signoff from a clean checkout: SIGNOFF PASS, own checks pass
+     - +20.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 7,762
