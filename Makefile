@@ -5,7 +5,14 @@ export TMPDIR := /tmp
 
 ROOT := $(CURDIR)
 BUILD := build
-CONFIG := signoff/corydon_nle.toml
+
+# Release 1.0 by default; GRADE=1g25 selects the 1.25 GHz grade
+GRADE ?=
+LEVEL := corydon_nle$(if $(GRADE),_$(GRADE))
+CONFIG := signoff/$(LEVEL).toml
+DESIGN_FILE := $(if $(GRADE),design_$(GRADE).json,design.json)
+GRADE_SDC := $(if $(GRADE),constraints/corydon_nle_$(GRADE).tcl)
+PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := tb/cells/ICGx1_ASAP7_75t_L.v $(wildcard tb/macros/*.v) model/nle_ref_pkg.sv tb/corydon_nle_tb.sv
@@ -30,7 +37,7 @@ bench: $(BUILD)/bench/obj/Vcorydon_nle_tb
 	@status=0; \
 	for test in $(TESTS); do \
 	  echo "bench: $$test"; \
-	  if ! $(BUILD)/bench/obj/Vcorydon_nle_tb +test=$$test +seed=$(SEED) +period_ns=0.889 >$(BUILD)/bench/$$test.log 2>$(BUILD)/bench/$$test.err \
+	  if ! $(BUILD)/bench/obj/Vcorydon_nle_tb +test=$$test +seed=$(SEED) +period_ns=$(PERIOD_NS) >$(BUILD)/bench/$$test.log 2>$(BUILD)/bench/$$test.err \
 	     || [ "$$(grep -v "^- " $(BUILD)/bench/$$test.log | tail -n 1)" != "BENCH PASS" ]; then \
 	    echo "bench: $$test FAILED, see $(BUILD)/bench/$$test.log"; status=1; \
 	  fi; \
@@ -63,20 +70,22 @@ clean:
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_SDC := $(FLOW_RESULTS)/6_final.sdc
 CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
-VIEWS := $(BUILD)/views
+VIEWS := $(BUILD)/views$(if $(GRADE),/$(GRADE))
+RELEASED_VIEWS := views$(if $(GRADE),/$(GRADE))
 
 signoff: views
 	@status=0; \
-	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/corydon_nle || status=1; \
+	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/$(LEVEL) || status=1; \
 	$(MAKE) --no-print-directory scripts-check || status=1; \
 	exit $$status
 
 scripts-check:
 	@status=0; \
-	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	ODB=$(FINAL_ODB) LEF=$(VIEWS)/corydon_nle.lef RELEASED_LEF=views/corydon_nle.lef \
+	  openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
 	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/slvt_share.tcl || status=1; \
-	$(MAKE) --no-print-directory history-report RUN=$(or $(RUN),$(notdir $(FLOW_WORK))) HISTORY_REPORT=$(BUILD)/history/history_ports.rst || status=1; \
-	ODB=$(CTS_ODB) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	$(MAKE) --no-print-directory history-report RUN=$(or $(RUN),$(notdir $(FLOW_WORK))) HISTORY_REPORT=$(HISTORY_WORK)/history_ports.rst || status=1; \
+	ODB=$(CTS_ODB) SDC="$(GRADE_SDC) constraints/corydon_nle_func.sdc" openroad -exit -no_init scripts/clock_report.tcl || status=1; \
 	scripts/xcheck.sh || status=1; \
 	scripts/xcheck.sh --netlist $(FLOW_RESULTS)/1_2_yosys.v || status=1; \
 	scripts/scan_shift.sh $(FINAL_ODB) || status=1; \
@@ -86,8 +95,8 @@ scripts-check:
 # History file by read port, from the routed database of run RUN
 # Each corner is timed in an OpenROAD session of its own. The last session
 # draws the picture in the GUI, so it runs under xvfb-run.
-HISTORY_WORK := $(BUILD)/history
-HISTORY_REPORT ?= runs/history_ports.rst
+HISTORY_WORK := $(BUILD)/history$(if $(GRADE),/$(GRADE))
+HISTORY_REPORT ?= runs/history_ports$(if $(GRADE),_$(GRADE)).rst
 
 history-report:
 	@test -n "$(RUN)" || { echo "history-report: FAIL set RUN to the run that made $(FINAL_ODB)"; exit 2; }
@@ -107,10 +116,10 @@ views: final
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/corydon_nle.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/corydon_nle_slow.spef
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/corydon_nle_fast.spef
-	ODB=$(FINAL_ODB) SDC=constraints/corydon_nle_func.sdc CORNER=slow OUT=$(VIEWS) openroad -threads 4 -exit -no_init flow/views.tcl
-	ODB=$(FINAL_ODB) SDC=constraints/corydon_nle_func.sdc CORNER=fast OUT=$(VIEWS) openroad -threads 4 -exit -no_init flow/views.tcl
-	ODB=$(FINAL_ODB) SDC=constraints/corydon_nle_func.sdc MODE=func OUT=$(VIEWS) openroad -threads 4 -exit -no_init flow/views.tcl
-	ODB=$(FINAL_ODB) SDC=constraints/corydon_nle_shift.sdc MODE=shift OUT=$(VIEWS) openroad -threads 4 -exit -no_init flow/views.tcl
+	ODB=$(FINAL_ODB) SDC="$(GRADE_SDC) constraints/corydon_nle_func.sdc" CORNER=slow OUT=$(VIEWS) openroad -threads 4 -exit -no_init flow/views.tcl
+	ODB=$(FINAL_ODB) SDC="$(GRADE_SDC) constraints/corydon_nle_func.sdc" CORNER=fast OUT=$(VIEWS) openroad -threads 4 -exit -no_init flow/views.tcl
+	ODB=$(FINAL_ODB) SDC="$(GRADE_SDC) constraints/corydon_nle_func.sdc" MODE=func OUT=$(VIEWS) openroad -threads 4 -exit -no_init flow/views.tcl
+	ODB=$(FINAL_ODB) SDC="$(GRADE_SDC) constraints/corydon_nle_shift.sdc" MODE=shift OUT=$(VIEWS) openroad -threads 4 -exit -no_init flow/views.tcl
 
 .PHONY: views-compare views-release
 
@@ -121,5 +130,5 @@ views-compare:
 
 # Committed LEF and Liberty, refreshed from build/views once they compare clean
 views-release: views-compare
-	mkdir -p views
-	cp $(VIEWS)/corydon_nle.lef $(VIEWS)/corydon_nle_slow.lib $(VIEWS)/corydon_nle_fast.lib views/
+	mkdir -p $(RELEASED_VIEWS)
+	cp $(VIEWS)/corydon_nle.lef $(VIEWS)/corydon_nle_slow.lib $(VIEWS)/corydon_nle_fast.lib $(RELEASED_VIEWS)/

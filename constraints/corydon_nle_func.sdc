@@ -3,8 +3,19 @@
 # Times are in ps and loads in fF, the units of the ASAP7 standard-cell Liberty.
 source /opt/signoff/sdc.tcl
 
+# Core period and the port budgets that scale with it
+# Release 1.0 runs the core at 889 ps. A speed grade sets these globals in a
+# file of its own that is read first (constraints/corydon_nle_1g25.tcl).
+if {![info exists ::corydon_core_period]} {
+  # 65% of the period for the ingress, 45% for the result link, done and
+  # the other functional core-clock ports
+  set ::corydon_core_period 889
+  set ::corydon_ingress_budget 578
+  set ::corydon_port_budget 400
+}
+
 # Core clock
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period $::corydon_core_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -40,14 +51,14 @@ set cfg_reference [at_mean_arrival cfg_clk]
 
 # Ingress, driven from the slicer's decision logic
 set ingress [get_ports {ing_valid ing_last ing_data[*]}]
-set_input_delay {*}$core_reference -max 578 $ingress
+set_input_delay {*}$core_reference -max $::corydon_ingress_budget $ingress
 set_input_delay {*}$core_reference -min 0 $ingress
 
 # Result link and done
-set_input_delay {*}$core_reference -max 400 [get_ports res_ready]
+set_input_delay {*}$core_reference -max $::corydon_port_budget [get_ports res_ready]
 set_input_delay {*}$core_reference -min 0 [get_ports res_ready]
 set result_outputs [get_ports {res_valid res_data[*] done}]
-set_output_delay {*}$core_reference -max 400 $result_outputs
+set_output_delay {*}$core_reference -max $::corydon_port_budget $result_outputs
 set_output_delay {*}$core_reference -min 0 $result_outputs
 
 # Register port
@@ -61,29 +72,29 @@ set_output_delay {*}$cfg_reference -min 0 $register_outputs
 # Scan ports
 # Chain 7 starts with the configuration-clock registers, so its input is timed on cfg_clk.
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core_reference -max 400 $core_scan_inputs
+set_input_delay {*}$core_reference -max $::corydon_port_budget $core_scan_inputs
 set_input_delay {*}$core_reference -min 0 $core_scan_inputs
-set_input_delay {*}$cfg_reference -max 400 [get_ports {scan_in[7]}]
+set_input_delay {*}$cfg_reference -max $::corydon_port_budget [get_ports {scan_in[7]}]
 set_input_delay {*}$cfg_reference -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$core_reference -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_reference -max $::corydon_port_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[*]}]
 
 # Clock-domain crossings
 # The register port crosses by a four-phase handshake with two-flop synchronizers
 # and held data, so these paths are bounded to one core period instead of timed.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $::corydon_core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $::corydon_core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # Hold has no meaning between the asynchronous clocks.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
 # Asynchronous resets
 # The input delays only start the paths, which the bound below then replaces.
-set_input_delay {*}$core_reference -max 400 [get_ports rst_n]
+set_input_delay {*}$core_reference -max $::corydon_port_budget [get_ports rst_n]
 set_input_delay {*}$core_reference -min 0 [get_ports rst_n]
-set_input_delay {*}$cfg_reference -max 400 [get_ports cfg_rst_n]
+set_input_delay {*}$cfg_reference -max $::corydon_port_budget [get_ports cfg_rst_n]
 set_input_delay {*}$cfg_reference -min 0 [get_ports cfg_rst_n]
 # Each reset enters a two-flop synchronizer in its own domain, so its path is bounded, not timed.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay $::corydon_core_period -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # The synchronizer's first stage takes the reset at any time.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -3,6 +3,13 @@
 # Times are in ps and loads in fF, the units of the ASAP7 standard-cell Liberty.
 source /opt/signoff/sdc.tcl
 
+# Core period, which bounds the reset paths below
+# Release 1.0 runs the core at 889 ps. A speed grade sets it in a file of its
+# own that is read first (constraints/corydon_nle_1g25.tcl).
+if {![info exists ::corydon_core_period]} {
+  set ::corydon_core_period 889
+}
+
 # Core clock
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
@@ -81,6 +88,6 @@ set_false_path -hold -from $core_launch -to [get_clocks cfg_clk]
 set_input_delay {*}$core_reference 0 [get_ports rst_n]
 set_input_delay {*}$cfg_reference 0 [get_ports cfg_rst_n]
 # Each reset enters a two-flop synchronizer in its own domain, so its path is bounded, not timed.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay $::corydon_core_period -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # The synchronizer's first stage takes the reset at any time.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

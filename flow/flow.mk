@@ -2,9 +2,20 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES ?= 8
-FLOW_CONFIG := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))config.mk)
-FLOW_WORK := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)/build/flow/base
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/corydon_nle/base
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BASE_WORK := $(abspath $(FLOW_DIR)/..)/build/flow/base
+BASE_RESULTS := $(BASE_WORK)/results/asap7/corydon_nle/base
+
+# Release 1.0 builds in build/flow/base, a speed grade in build/flow/GRADE
+ifeq ($(GRADE),)
+FLOW_VARIANT := base
+FLOW_CONFIG := $(FLOW_DIR)/config.mk
+else
+FLOW_VARIANT := $(GRADE)
+FLOW_CONFIG := $(FLOW_DIR)/config_$(GRADE).mk
+endif
+FLOW_WORK := $(abspath $(FLOW_DIR)/..)/build/flow/$(FLOW_VARIANT)
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/corydon_nle/$(FLOW_VARIANT)
 
 # The platform list is replaced here because the platform file overwrites the
 # design's own. DFFHQx4 has no scan twin and SDFH is placed by the scan swap.
@@ -14,10 +25,12 @@ FLOW_DONT_USE_SYNTH := $(FLOW_DONT_USE) *_ASAP7_75t_SL
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) \
-  FLOW_VARIANT=base \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_CORES)
 
 .PHONY: synth floorplan place cts grt route eco final flow-clean
+
+ifeq ($(GRADE),)
 
 # Synthesis maps to LVT alone, then the netlist is loaded with both flavours
 synth:
@@ -54,6 +67,10 @@ eco: route
 
 final: eco
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" finish
+
+else
+include $(FLOW_DIR)/grade.mk
+endif
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

@@ -61,7 +61,9 @@ if {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
   set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1
-  read_sdc $::env(SDC)
+  foreach file $::env(SDC) {
+    read_sdc $file
+  }
   write_sdc -no_timestamp $out/corydon_nle_$mode.sdc
   puts "views: wrote the $mode constraints to $out/corydon_nle_$mode.sdc"
   exit 0
@@ -71,24 +73,26 @@ if {[info exists ::env(MODE)]} {
 # write_timing_model counts the clock port's driving cell into every arc
 # (26 ps at SS on run r04), so the model is written without input drivers.
 # scan_en stays free, so the model also holds the scan arcs.
-set handle [open $::env(SDC)]
 set lines {}
 set dropped 0
-foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*set_driving_cell\M} $line]} {
-    incr dropped
-  } else {
-    lappend lines $line
+foreach file $::env(SDC) {
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+      incr dropped
+    } else {
+      lappend lines $line
+    }
   }
+  close $handle
 }
-close $handle
 set constraints [join $lines \n]
 if {[regexp {set_driving_cell|set_drive\M|set_input_transition} $constraints]} {
   fail "$::env(SDC) sets an input driver in a form that this script does not remove"
 }
 set model_sdc $out/corydon_nle_model.sdc
 set handle [open $model_sdc w]
-puts $handle "# Written by flow/views.tcl from [file tail $::env(SDC)] without its $dropped set_driving_cell lines"
+puts $handle "# Written by flow/views.tcl from [join [lmap file $::env(SDC) {file tail $file}] {, }] without its $dropped set_driving_cell lines"
 puts -nonewline $handle $constraints
 close $handle
 set ::clock_tree_built 1

@@ -573,6 +573,68 @@ if {$misses} {
   pass "$enabled scan flops take SE from scan_en through buffers"
 }
 
+# Outline and pins against the released LEF
+# A speed grade must drop into the floorplan of release 1.0, so its LEF must
+# give the same size and the same layer and rectangles for every pin.
+proc lef_pins {file} {
+  set handle [open $file]
+  set found [dict create]
+  set pin ""
+  set layer ""
+  foreach line [split [read $handle] \n] {
+    set line [string trim $line]
+    if {[regexp {^SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
+      dict set found SIZE "$width by $height"
+    } elseif {[regexp {^OBS\M} $line]} {
+      break
+    } elseif {[regexp {^PIN\s+(\S+)} $line -> pin]} {
+      dict set found "PIN $pin" {}
+    } elseif {$pin ne "" && [regexp {^END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^(DIRECTION|USE)\s+(\S+)} $line -> key value]} {
+      dict lappend found "PIN $pin" "$key $value"
+    } elseif {$pin ne "" && [regexp {^LAYER\s+(\S+)} $line -> layer]} {
+    } elseif {$pin ne "" && [regexp {^RECT\s+(.*?)\s*;} $line -> numbers]} {
+      dict lappend found "PIN $pin" "$layer [join [lmap value $numbers {format %.4f $value}]]"
+    }
+  }
+  close $handle
+  return $found
+}
+
+if {[info exists ::env(LEF)] != [info exists ::env(RELEASED_LEF)]} {
+  fail "set both LEF and RELEASED_LEF, or neither"
+} elseif {[info exists ::env(LEF)]} {
+  set readable 1
+  foreach file [list $::env(LEF) $::env(RELEASED_LEF)] {
+    if {![file readable $file]} {
+      fail "cannot read $file"
+      set readable 0
+    }
+  }
+  if {$readable} {
+    set built [lef_pins $::env(LEF)]
+    set released [lef_pins $::env(RELEASED_LEF)]
+    set differences {}
+    foreach key [lsort -unique [concat [dict keys $built] [dict keys $released]]] {
+      if {![dict exists $built $key]} {
+        lappend differences "$key is missing"
+      } elseif {![dict exists $released $key]} {
+        lappend differences "$key is not in the released LEF"
+      } elseif {[lsort [dict get $built $key]] ne [lsort [dict get $released $key]]} {
+        lappend differences "$key differs: [dict get $built $key] against [dict get $released $key]"
+      }
+    }
+    if {![dict exists $released SIZE] || [dict size $released] < 2} {
+      fail "$::env(RELEASED_LEF) gives no size or no pins"
+    } elseif {[llength $differences]} {
+      fail "[llength $differences] differences from $::env(RELEASED_LEF), first [lindex $differences 0]"
+    } else {
+      pass "outline [dict get $built SIZE] um and [expr {[dict size $built] - 1}] pins equal those of $::env(RELEASED_LEF)"
+    }
+  }
+}
+
 # Verdict
 if {$failures} {
   puts "check_floorplan: FAIL ($failures misses)"

@@ -20,12 +20,20 @@ if {$block eq "NULL" || $block eq ""} {
   exit 2
 }
 
-# Count cells by flavour, taps and fill included, macros left out
+# Count placed standard cells by flavour
+# Fill, taps and macros are left out, so the share is that of the logic,
+# buffers and clock cells.
 set total 0
 set slvt 0
+set skipped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
+    continue
+  }
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP_PRE ENDCAP_POST ENDCAP}
+      || [regexp {^(FILLER|FILLERxp5|TAPCELL|DECAP)} [$master getName]]} {
+    incr skipped
     continue
   }
   incr total
@@ -37,10 +45,11 @@ if {$total == 0} {
   puts stderr "slvt_share: FAIL no standard cells in $odb"
   exit 2
 }
+puts "slvt_share: $skipped fill and tap cells left out"
 
 # Judge the share
 set share [expr {100.0 * $slvt / $total}]
-puts [format "slvt_share: %d SLVT of %d standard cells, %.2f%% (limit %.0f%%)" $slvt $total $share $limit_pct]
+puts [format "slvt_share: %d SLVT of %d placed standard cells without fill and taps, %.2f%% (limit %.0f%%)" $slvt $total $share $limit_pct]
 if {$share > $limit_pct} {
   puts "slvt_share: FAIL"
   exit 1

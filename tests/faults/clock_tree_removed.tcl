@@ -1,6 +1,6 @@
 # Clock report fault without the cfg_clk tree
 
-set target build/flow/base/results/asap7/corydon_nle/base/4_cts.odb
+set target [expr {[info exists ::env(TARGET)] ? $::env(TARGET) : "build/flow/base/results/asap7/corydon_nle/base/4_cts.odb"}]
 
 # Read the database after clock tree synthesis
 puts "clock_tree_removed: reading $target"

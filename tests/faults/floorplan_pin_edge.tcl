@@ -1,6 +1,6 @@
 # Floorplan check fault with done on the west edge
 
-set target build/flow/base/results/asap7/corydon_nle/base/6_final.odb
+set target [expr {[info exists ::env(TARGET)] ? $::env(TARGET) : "build/flow/base/results/asap7/corydon_nle/base/6_final.odb"}]
 
 # Read the routed database
 puts "floorplan_pin_edge: reading $target"

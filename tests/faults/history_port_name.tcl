@@ -1,6 +1,6 @@
 # History report fault with one read port renamed
 
-set target build/flow/base/results/asap7/corydon_nle/base/6_final.odb
+set target [expr {[info exists ::env(TARGET)] ? $::env(TARGET) : "build/flow/base/results/asap7/corydon_nle/base/6_final.odb"}]
 
 # Read the routed database
 puts "history_port_name: reading $target"

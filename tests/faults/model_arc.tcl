@@ -1,6 +1,6 @@
 # Model comparison fault with one setup arc 5 ps larger
 
-set target build/views/corydon_nle_slow.lib
+set target [expr {[info exists ::env(TARGET)] ? $::env(TARGET) : "build/views/corydon_nle_slow.lib"}]
 
 # Read the slow timing model
 puts "model_arc: reading $target"

@@ -1,6 +1,6 @@
 # Scan shift fault with one scan enable tied low
 
-set target build/flow/base/results/asap7/corydon_nle/base/6_final.odb
+set target [expr {[info exists ::env(TARGET)] ? $::env(TARGET) : "build/flow/base/results/asap7/corydon_nle/base/6_final.odb"}]
 
 # Read the routed database
 puts "scan_enable_low: reading $target"

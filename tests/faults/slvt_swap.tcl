@@ -1,6 +1,6 @@
 # SLVT share fault with two cells in five swapped
 
-set target build/flow/base/results/asap7/corydon_nle/base/6_final.odb
+set target [expr {[info exists ::env(TARGET)] ? $::env(TARGET) : "build/flow/base/results/asap7/corydon_nle/base/6_final.odb"}]
 
 # Read the routed database
 puts "slvt_swap: reading $target"
