@@ -19,7 +19,7 @@ BENCH_FILES := tb/cells/ICGx1_ASAP7_75t_L.v $(wildcard tb/macros/*.v) model/nle_
 TESTS := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "").split()[0] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 SEED ?= 1
 
-.PHONY: all bench lint test ci-bench ci-place ci-early ci-floorplan signoff scripts-check views clean history-report picture
+.PHONY: all bench lint test ci-bench ci-place ci-early ci-floorplan ci-grade signoff scripts-check views clean history-report picture
 
 all: bench
 
@@ -48,13 +48,17 @@ include flow/flow.mk
 
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 
-# Continuous integration: bench with mutants, placement and its checks
-test: ci-bench ci-place ci-early ci-floorplan
+# Continuous integration: bench with mutants, placement and its checks, and
+# the grade's lock and configuration
+test: ci-bench ci-place ci-early ci-floorplan ci-grade
 
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench
 
 ci-place: place
+
+ci-grade:
+	signoff run signoff/corydon_nle_1g25.toml --only lock,design --out $(BUILD)/ci/grade
 
 ci-early: ci-place
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/ci/early
@@ -86,8 +90,8 @@ scripts-check:
 	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/slvt_share.tcl || status=1; \
 	$(MAKE) --no-print-directory history-report RUN=$(or $(RUN),$(notdir $(FLOW_WORK))) HISTORY_REPORT=$(HISTORY_WORK)/history_ports.rst || status=1; \
 	ODB=$(CTS_ODB) SDC="$(GRADE_SDC) constraints/corydon_nle_func.sdc" openroad -exit -no_init scripts/clock_report.tcl || status=1; \
-	scripts/xcheck.sh || status=1; \
-	scripts/xcheck.sh --netlist $(FLOW_RESULTS)/1_2_yosys.v || status=1; \
+	scripts/xcheck.sh --period $(PERIOD_NS) || status=1; \
+	scripts/xcheck.sh --period $(PERIOD_NS) --netlist $(FLOW_RESULTS)/1_2_yosys.v || status=1; \
 	scripts/scan_shift.sh $(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory views-compare || status=1; \
 	exit $$status

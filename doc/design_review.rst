@@ -134,3 +134,63 @@ column names the test or run that now covers the case. Bench tests are runs of
        until it has seen the request low, and the acknowledge is cleared by
        the core reset.
      - bench ``resets``: reset during a held request, at the minimum length
+
+Speed grade 1g25
+----------------
+
+The plan of the 1.25 GHz grade (``corydon_nle_1g25``) was reviewed against
+its budgets and limits before the limits were fixed. Each finding below
+changed the limits or the build, and the last column names the check or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The outline goal had only a maximum, so a grade on a 110 by 165 um
+       die passed every limit, and pins could move wherever a report gave a
+       reason.
+     - serious
+     - The die area goal lies between 22,340 and 22,341 um². The grade is
+       the released layout with threshold-voltage swaps only, so outline,
+       pins and wires stay as released.
+     - ``scripts/check_floorplan.tcl`` compares the grade's LEF outline and
+       every pin's layer and rectangles with ``views/corydon_nle.lef``
+       (fault ``floorplan_lef_pin`` in the grade's configuration), run r14
+   * - G-2
+     - The 1.0 pattern ``views/corydon_nle_*.lib`` would also match grade
+       views named ``views/corydon_nle_1g25_*.lib``, and the 1.0
+       ``rebuilt`` check would fail.
+     - serious
+     - The grade's views are committed under ``views/1g25/``.
+     - the 1.0 ``rebuilt`` check after the grade's views were committed,
+       run r15
+   * - G-3
+     - A grade reading the 1.0 design file runs the bench at 0.889 ns, so
+       its power is that of 1.125 GHz, and the macro power limits were the
+       1.125 GHz figures.
+     - serious
+     - ``design_1g25.json`` sets ``clk`` to 0.8 ns, and the grade's limits
+       scale the macro power by 889/800.
+     - the grade's ``power`` and ``ir`` checks, run r14
+   * - G-4
+     - The grade bounds every ``set_max_delay`` by 0.8 ns, and the shift
+       constraints bounded the resets at 889 ps.
+     - serious
+     - Both modes take the reset bound from the core period, which
+       ``constraints/corydon_nle_1g25.tcl`` sets to 800 ps.
+     - the grade's ``sdc`` check in ``shift``, run r14
+   * - G-5
+     - Every class was given 89 ps to find, but the ingress loses 31 ps and
+       the result link 49 ps, because their budgets shrink with the period.
+     - minor
+     - The plan gives the shortfall by class (``doc/plan.rst``, speed
+       grade 1g25).
+     - the released layout timed at 800 ps by class
+       (``scripts/grade_timing.tcl``), run r13

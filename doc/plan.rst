@@ -614,3 +614,98 @@ extracted parasitics unless the row says otherwise.
    * - SLVT cells
      - at most 35% of all cells
      - 0.32% (r07, ``scripts/slvt_share.tcl``)
+
+Speed grade 1g25
+----------------
+
+The 1.25 GHz grade, ``corydon_nle_1g25``, is the released layout with the
+core clock at 800 ps. Its RTL, ports, pin order, outline, macros, grid,
+chains and scan-enable tree are those of release 1.0, and its port budgets
+keep their share of the period (ingress 520 ps, result link, ``done`` and
+the other core-clock ports 360 ps, register port and scan shift unchanged).
+
+Internal paths lose 89 ps against release 1.0. The ingress loses only 31 ps,
+because its input delay shrinks by 58 ps, and the result link and ``done``
+lose 49 ps. Timed at 800 ps with the grade's budgets (run r13, SS, extracted,
+``scripts/grade_timing.tcl``), the released layout misses on 221 endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (by endpoint)
+     - Endpoints
+     - Below 0
+     - Worst at 800 ps
+     - Made up by
+   * - lane accumulator write data
+     - 712
+     - 124
+     - -68.3 ps
+     - SLVT on the failing paths
+   * - estimate sum and power squares
+     - 915
+     - 22
+     - -68.8 ps
+     - SLVT on the failing paths
+   * - lane correlation multipliers
+     - 1,424
+     - 19
+     - -66.9 ps
+     - SLVT on the failing paths
+   * - lane estimate sums
+     - 1,396
+     - 37
+     - -53.7 ps
+     - SLVT on the failing paths
+   * - result link and ``done``
+     - 217
+     - 3
+     - -23.5 ps
+     - SLVT on the failing paths
+   * - lane triplet products
+     - 1,312
+     - 15
+     - -17.9 ps
+     - SLVT on the failing paths
+   * - reset inputs, bounded by the period
+     - 1
+     - 1
+     - -10.3 ps
+     - SLVT on the failing path
+   * - ingress capture
+     - 162
+     - 0
+     - +53.4 ps
+     - nothing needed
+   * - history-file read ports
+     - 388
+     - 0
+     - +46.4 ps
+     - nothing needed
+   * - lane estimate multipliers, other lane registers, sequencer,
+       result power registers, history-file writes, ingress and register-port
+       registers
+     - 7,283
+     - 0
+     - +77.1 ps or more
+     - nothing needed
+
+The shortfall is at most 69 ps on paths of 10 to 20 LVT cells, and an SLVT
+twin is 15 to 25% faster than its LVT cell at SS with the same footprint and
+pins. SLVT on the failing paths therefore makes up every class without moving
+a cell or a wire, so the grade keeps the released placement and routing, and
+its LEF equals the released one. The swaps cost a few percent of the SLVT cap
+of 35%, which leaves the cap free for a later grade.
+
+The other levers were not needed and were not run: synthesis for delay, gate
+and repeater sizes, a new clock tree, placement density around the lanes and
+the history band, and repair margins. No class needs an RTL change.
+
+The grade's ECO (``flow/grade_eco.tcl``) swaps every LVT cell on the clk
+paths below +10 ps at SS, then swaps back and freezes at LVT each swapped
+cell on a path whose hold slack at FF is below +6 ps, in the functional and
+the shift mode, until hold takes nothing back. Clock-tree cells, clock gates
+and the hold buffers keep LVT, so the clock arrivals, the port-register
+offsets and the hold repair of release 1.0 stay. Hold at FF is therefore
+that of release 1.0, and setup at SS is limited by paths whose cells are
+all SLVT already.

@@ -13,3 +13,17 @@ corydon_nle,setup_slack_ns,0.020211
 corydon_nle,synth_cells,52677
 corydon_nle,timed_endpoints,27798
 corydon_nle,wire_length_um,371324
+corydon_nle_1g25,bench_symbol_cycles,128
+corydon_nle_1g25,cell_area_um2,7762.14
+corydon_nle_1g25,core_area_um2,21041.3
+corydon_nle_1g25,die_area_um2,22340.6
+corydon_nle_1g25,excepted_endpoints,457
+corydon_nle_1g25,exceptions,12
+corydon_nle_1g25,hold_slack_ns,0.005447
+corydon_nle_1g25,max_delays_ns,0.8
+corydon_nle_1g25,period_ns,0.8
+corydon_nle_1g25,power_mw,69.7457
+corydon_nle_1g25,setup_slack_ns,0.006522
+corydon_nle_1g25,synth_cells,52677
+corydon_nle_1g25,timed_endpoints,27798
+corydon_nle_1g25,wire_length_um,371324

@@ -64,6 +64,7 @@ set_propagated_clock [all_clocks]
 # The first pattern that matches "start -> end", with bit and lane indices
 # removed, gives the class.
 set classes {
+  {reset inputs (bounded by the period)}    {^(rst_n|cfg_rst_n) }
   {ingress capture (from ing_*)}            {^ing_}
   {result link and done (ports)}            {(^res_ready)|(-> (res_|done))}
   {macro read data (from an SRAM)}          {^u_(dec|err|acc|sched)[^ ]*/(rd|Q|dout|rd_out)|^[^ ]*(u_sram|u_mem|fakeram)[^ ]* }

@@ -4,7 +4,7 @@
 
 module xcheck_tb;
 
-  localparam real CLK_HALF_NS = 0.4445;
+  parameter real CLK_HALF_NS = 0.4445;
   localparam real CFG_HALF_NS = 2.5;
   localparam real RESET_NS = 20.0;
   localparam int SETTLE_CYCLES = 3;
