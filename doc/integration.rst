@@ -11,7 +11,8 @@ and to close the chip around it. The function and the ports are specified in
 The layout figures come from run r07, the routed layout of the RTL of
 commit b3b9ca1, and the sign-off figures from sign-off run r08 of the r07
 layout. The views in ``views/`` were written from the same layout. Each
-table names its run.
+table names its run. The 1.25 GHz grade, which differs only in its ``clk``
+budgets and threshold voltages, is described in the last section.
 
 Outline and pins
 ----------------
@@ -242,6 +243,48 @@ register port assumes a requester on ``cfg_clk`` with 2.0 ns of its own logic
 and wire on each side. In functional mode you tie ``scan_en`` to 0, and
 sign-off holds it there by case analysis.
 
+Internal margins
+----------------
+
+Chip-level flat timing can read a few picoseconds worse than the block
+alone, mostly on hold, because the chip's clock reaches the block's pin
+with its own skew and slew. Hold inside the block is thin at FF, so keep the
+chip's clock skew at the ``clk`` pin within a few picoseconds of what the
+models assume, and time the chip flat with the block's netlist and SPEF
+where you can.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst internal slack (ps)
+     - SS
+     - TT
+     - FF
+   * - release 1.0, setup, func (r08)
+     - +20.2
+     - +148.0
+     - +178.8
+   * - release 1.0, hold, func and shift (r08)
+     - +26.7
+     - +14.8
+     - +5.4
+   * - release 1.0, setup, shift (r08)
+     - +438.7
+     - +563.1
+     - +630.8
+   * - 1g25, setup, func (r14)
+     - +6.5
+     - +118.0
+     - +147.2
+   * - 1g25, hold, func and shift (r14)
+     - +18.6
+     - +10.4
+     - +5.4
+   * - 1g25, setup, shift (r14)
+     - +366.5
+     - +484.0
+     - +545.7
+
 Resets
 ------
 
@@ -391,3 +434,64 @@ The GDS, netlist, SPEF and SDC are built and not kept in the repository.
    * - SDC
      - constraints of each mode, ``func`` and ``shift``
      - built
+
+Speed grade 1g25
+----------------
+
+``corydon_nle_1g25`` is the same block for a 1.25 GHz core clock. Its LEF
+equals that of release 1.0 in outline and in every pin's layer and
+rectangles, so the chip floorplan takes either grade without a change, and
+the cell name in both LEF and Liberty is ``corydon_nle``. The grade is the
+released layout with 1,592 LVT cells on its late paths swapped to SLVT twins
+of the same footprint, so the placement, the wires, the clock trees, the
+scan chains and the supply grid are those of release 1.0. Its views are in
+``views/1g25/``. The figures below are from sign-off run r14 of the grade.
+
+Only the ``clk`` port budgets differ. Each keeps its share of the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Release 1.0 (889 ps)
+     - 1g25 (800 ps)
+   * - ``ing_valid``, ``ing_last``, ``ing_data``, input delay max
+     - 578 ps
+     - 520 ps
+   * - ``res_ready``, ``scan_en``, ``scan_in``, ``rst_n``, ``cfg_rst_n``,
+       input delay max
+     - 400 ps
+     - 360 ps
+   * - ``res_valid``, ``res_data``, ``done``, ``scan_out``, output delay max
+     - 400 ps
+     - 360 ps
+   * - reset bound to the first synchronizer flip-flop, both modes
+     - 889 ps
+     - 800 ps
+   * - register port, scan shift
+     - unchanged
+     - unchanged
+
+The clock trees are unchanged, so the insertion delay is that of release
+1.0: a mean ``clk`` register arrival of 333.2 ps at SS, 246.6 ps at TT and
+197.6 ps at FF. The port registers sit within 24.3 ps of the mean at SS,
+17.1 ps at TT and 13.2 ps at FF, against the grade's 40 ps limit.
+
+At 1.25 GHz the workload (bench ``workload`` at 800 ps) takes 69.7 mW at TT,
+of which 44.2 mW are the SRAM macros, 7.0 mW the clock network, 8.3 mW the
+sequential and 10.3 mW the combinational cells. Leakage rises from 1.10 to
+1.12 mW with the SLVT swaps. The static IR drop is 2.13% (14.9 mV) on VDD and
+1.21% (8.5 mV) on VSS at the same places as in release 1.0, which leaves your
+grid 0.87% of the supply on VDD and 1.79% on VSS at the block's pins.
+
+The internal margins of the grade are in the table of internal margins. Its
+setup margin at SS (+6.5 ps) is thinner than that of release 1.0, and its
+hold margin at FF (+5.4 ps) is the same.
+
+The models of the grade compare with flat timing as closely as those of
+release 1.0:
+
+.. code-block:: text
+
+   compare_views: 1058 arcs, largest difference 0.097 ps, 0 misses   (SS)
+   compare_views: 1058 arcs, largest difference 0.055 ps, 0 misses   (FF)

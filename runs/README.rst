@@ -6,7 +6,8 @@ figures are at SS (0.63 V, 100 C) with 5% OCV and 25 ps of setup
 uncertainty; area is the standard-cell area.
 
 ``signoff.csv`` is written by ``signoff run signoff/corydon_nle.toml
---record`` and holds the figures of run r08. ``routed.png`` and
+--record`` and ``signoff run signoff/corydon_nle_1g25.toml --record``, and
+holds the figures of runs r08 and r14. ``routed.png`` and
 ``history_ports.png`` are written by ``make picture`` and ``make
 history-report RUN=r07`` from the r07 layout. ``placed.png``,
 ``r04-congestion.png`` and ``r05-ir-drop.png`` are the flow's own report
@@ -158,5 +159,41 @@ images of earlier runs, scaled down with ImageMagick ``convert -resize 300x
      - 0
      - +5.4
      - 0
+     - 0
+     - 7,762
+   * - r11
+     - f3d0326
+     - mutant draw of release 1.0: two survivors, both unreachable
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r12
+     - b1e8089
+     - DRC by seed: 196 of 247 windows of r07 and 194 of the grade, clean
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - r13
+     - e532e13
+     - r07 timed at 800 ps: 221 endpoints short
+     - -68.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,762
+   * - r14
+     - e532e13
+     - grade 1g25, 1,592 SLVT swaps on r07: SIGNOFF PASS, 30 checks pass
+     - +6.5
+     - 0
+     - +5.4
+     - n/a
      - 0
      - 7,762
