@@ -197,3 +197,13 @@ images of earlier runs, scaled down with ImageMagick ``convert -resize 300x
      - n/a
      - 0
      - 7,762
+   * - r15
+     - b88350f
+     - make signoff and make signoff GRADE=1g25 from a clean checkout:
+       SIGNOFF PASS for both, own checks pass
+     - +20.2, +6.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 7,762
