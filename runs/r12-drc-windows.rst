@@ -262,9 +262,11 @@ in (0, 13) and 243 in (5, 16).
 
 Also not checked: the inside of the eight SRAM macros, which are black boxes
 taken as their LEF pins, and the stock rules, which are not judged on any
-window. The flow's DRC over the whole die was not run, because it belongs
-to the flow's make targets. The README's 0 DRC violations therefore rests on
-the 50 windows of r08 and r09. With this run it rests on 196 windows.
+window. The draws did not run the flow's DRC over the whole die, because it
+belongs to the flow's make targets. The README's 0 DRC violations therefore
+rests on the 50 windows of r08 and r09, and the draws raise this to 196
+windows. The deck was later run over every window outside the check (see
+Whole die).
 
 The 1.25 GHz grade
 ------------------
@@ -292,3 +294,155 @@ not checked are the 51 of the map above and (1, 16) and (5, 15), which only
 seed 18 drew on the released layout. They hold 55 of the 1,592 swapped
 cells, in seven windows: 21 in (5, 16), 12 in (12, 8), 10 in (12, 10), 5 in
 (5, 17), 4 in (12, 9), 2 in (5, 15) and 1 in (8, 0).
+
+Whole die
+---------
+
+The flow's deck was also run over the whole released layout, outside
+``signoff``, so that the 51 windows never drawn are checked by a deck. Run
+over the full GDS in one piece, the deck did not finish in the time given.
+In its shipped deep mode, with ``threads(8)`` set to 4, it was stopped
+after 43 minutes, 30 of which it had spent on GATE.ACTIVE.S.4 at 12.7 GB.
+In its tiled mode, without ``deep``, it was stopped after 27 minutes with
+tiles of 20 um, 24 of them on WELL.GATE.EX.2, and after 11 minutes with
+tiles of 8 um, which was slower up to the same rule.
+
+The die was therefore cut into the same 247 windows, each widened by 1 um
+(the deck's own tile border) and flattened. The deck ran on every clip in
+flat mode, as the seed runs use it, with its ``tiles``, ``tile_borders``,
+``deep``, ``threads`` and ``verbose`` lines removed. ``run_windows.sh``
+ran four clips at a time, and the 247 clips took 1,903 s:
+
+.. code-block:: text
+
+   python3 build/drc_full/clip.py build/flow/base/results/asap7/corydon_nle/base/6_final.gds build/drc_full/base/clips
+   build/drc_full/run_windows.sh build/drc_full/base/clips
+   python3 build/drc_full/tally.py build/drc_full/base/clips
+
+For each clip the runner calls the deck as below. The report path must be
+absolute, because KLayout takes a relative one from the folder of the GDS.
+
+.. code-block:: text
+
+   klayout -b -r build/drc_full/asap7_flat.lydrc -rd in_gds=$CLIPS/wCC_RR.gds -rd report_file=$CLIPS/wCC_RR.gds.lyrdb
+
+Each marker is kept in the window that holds the centre of its box, so it
+is counted once. A marker in the 1 um border is counted in the window next
+to it, and markers in the border at the cut edges are dropped (SDT.W.3 and
+WELL.GATE.EX.2 show more than 25,000 each there and none inside a window). The
+stock rules are the 17 rules found in the 38 ``drc/violations.txt`` files
+under ``build/signoff``, which include those of every seed. All 616,147
+markers of the 17 seeds and of ``build/signoff/corydon_nle`` were found in
+this run with the same rule and box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Markers on the die
+     - In the 51 windows
+     - Class
+   * - V7.M8.AUX.2
+     - 52,479
+     - 9,065
+     - stock
+   * - V4.M5.AUX.2
+     - 51,356
+     - 19,093
+     - stock
+   * - V6.M7.AUX.2
+     - 19,824
+     - 3,234
+     - stock
+   * - V5.M6.AUX.2
+     - 11,699
+     - 2,869
+     - stock
+   * - V2.M3.AUX.2
+     - 11,213
+     - 1,247
+     - stock
+   * - M1.S.2
+     - 7,030
+     - 211
+     - stock
+   * - LIG.S.4-5
+     - 6,449
+     - 216
+     - stock
+   * - M4.S.5
+     - 4,068
+     - 21
+     - stock
+   * - V1.S.4
+     - 1,436
+     - 35
+     - stock
+   * - M5.S.5
+     - 362
+     - 0
+     - stock
+   * - M1.S.6
+     - 161
+     - 2
+     - stock
+   * - V0.S.1
+     - 101
+     - 14
+     - stock
+   * - LIG.LISD.S.7
+     - 88
+     - 56
+     - stock
+   * - M4.S.3
+     - 32
+     - 0
+     - stock
+   * - M4.S.4
+     - 22
+     - 0
+     - stock
+   * - GATE.ACTIVE.S.4
+     - 22
+     - 0
+     - stock
+   * - GATE.S.1
+     - 11
+     - 0
+     - stock
+   * - ACTIVE.LUP.1
+     - 150 (none on the whole die)
+     - 6
+     - other
+
+ACTIVE.LUP.1 sizes the device actives by 30 um and GATE.AUX.2 sizes the
+gates by 1 mm, far beyond the border. The 150 ACTIVE.LUP.1 markers lie in
+75 clips, and none of these clips holds a tap. Both rules were therefore
+checked on the whole die with ``build/drc_full/long_range.py``, a KLayout
+Python script, in 42 s. Every one of the 132,899 n-type and 139,210 p-type device
+actives lies within 29 um of a tap of its own kind (3,911 of each), so
+ACTIVE.LUP.1 gives no marker, and no merged gate shape has two or more
+holes, so GATE.AUX.2 gives none. With a reach of 2 um the same script
+reports 104,103 n-type actives without a tap that near. A flat run of the two rules
+alone over the whole die was stopped after 41 minutes.
+
+With ACTIVE.LUP.1 cleared in this way, no window of the released layout
+has a marker of a rule other than the stock rules. The 51 windows never drawn hold 36,069 markers, all of stock
+rules.
+
+This run stands in for the check and is not the check. It does not compare
+the GDS with the database, and its stock class comes from the seed runs'
+marker files, so a stock rule that no seed showed would be listed here as
+another rule. The eight macro cells are empty in ``6_final.gds``. The check
+places their LEF pins, while this run sees no macro shape at all, and
+41,848 markers of V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2 and V7.M8.AUX.2 lie
+over the macros, 23,462 of them in the 51 windows. The scripts and reports
+stay in ``build/drc_full`` and are not part of the repository.
+
+The grade's GDS was cut and checked in the same way, in 1,929 s, with the
+long-range script in 42 s. Its clips carry the swapped cells' SLVT
+layer (37 SLVT shapes against 2 in the clip of (5, 16)), and it gives the
+same 166,503 markers in the same 17 stock rules, with the same rule and box, and the same
+150 ACTIVE.LUP.1 markers of cut clips, which the long-range script again
+clears. The 53 windows that its seeds never drew hold 37,226 markers, all
+of stock rules. All 581,057 markers of its 16 seeds were found in this run.
