@@ -6,40 +6,69 @@ export TMPDIR := /tmp
 ROOT := $(CURDIR)
 BUILD := build
 
-# Release 1.0 by default; GRADE=1g25 selects the 1.25 GHz grade
+# Release 1.0 by default; GRADE=1g25 selects the 1.25 GHz grade, and
+# ECO=eco1 the release 1.2 ECO of either grade
 GRADE ?=
-LEVEL := corydon_nle$(if $(GRADE),_$(GRADE))
+ECO ?=
+LEVEL := corydon_nle$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))
 CONFIG := signoff/$(LEVEL).toml
-DESIGN_FILE := $(if $(GRADE),design_$(GRADE).json,design.json)
-GRADE_SDC := $(if $(GRADE),constraints/corydon_nle_$(GRADE).tcl)
+DESIGN_FILE := design$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO)).json
+GRADE_SDC := $(if $(GRADE),constraints/corydon_nle_$(GRADE).tcl) $(if $(ECO),constraints/corydon_nle_$(ECO).tcl)
 PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_FILES := tb/cells/ICGx1_ASAP7_75t_L.v $(wildcard tb/macros/*.v) model/nle_ref_pkg.sv tb/corydon_nle_tb.sv
-TESTS := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "").split()[0] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+BENCH_FILES := tb/cells/ICGx1_ASAP7_75t_L.v $(wildcard tb/macros/*.v) \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
+TESTS := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "").split()[0] for a in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))')
 SEED ?= 1
+BENCH_WORK := $(BUILD)/bench$(if $(ECO),_$(ECO))
 
-.PHONY: all bench lint test ci-bench ci-place ci-early ci-floorplan ci-grade signoff scripts-check views clean history-report picture
+.PHONY: all bench lint test ci-bench ci-place ci-early ci-floorplan ci-grade ci-eco ci-eco-early signoff signoff-level scripts-check views clean history-report picture
 
 all: bench
 
+# Release 1.2 sources
+# The released RTL, bench and model are copied to build/eco1/src and the
+# patches in eco/ applied there. The copy is made again when the content of
+# a released file or a patch changes.
+ECO_SRC := $(BUILD)/eco1/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+ECO_STAMP := $(ECO_SRC).inputs
+
+.PHONY: eco-src FORCE
+eco-src: $(ECO_STAMP)
+
+$(ECO_STAMP): FORCE
+	@mkdir -p $(BUILD)/eco1; \
+	sha256sum rtl/* tb/*.sv tb/cells/* tb/macros/* model/* $(ECO_PATCHES) >$(ECO_STAMP).new; \
+	if [ -d $(ECO_SRC) ] && cmp -s $(ECO_STAMP).new $(ECO_STAMP); then \
+	  echo "eco-src: the patched sources are up to date"; rm $(ECO_STAMP).new; \
+	else \
+	  rm -rf $(ECO_SRC) $(ECO_STAMP) && mkdir -p $(ECO_SRC) && cp -r rtl tb model $(ECO_SRC)/ \
+	  && for patch in $(ECO_PATCHES); do echo "eco-src: applying $$patch"; patch -s -p1 -d $(ECO_SRC) <$$patch || exit 1; done \
+	  && mv $(ECO_STAMP).new $(ECO_STAMP); \
+	fi
+
+BENCH_INPUTS := $(if $(ECO),$(ECO_STAMP),$(RTL) $(BENCH_FILES))
+
 # RTL lint
-lint:
+lint: $(if $(ECO),$(ECO_STAMP))
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module corydon_nle $(RTL) tb/cells/*.v tb/macros/*.v
 
 # Testbench with Verilator, one run per test
-$(BUILD)/bench/obj/Vcorydon_nle_tb: $(RTL) $(BENCH_FILES)
-	mkdir -p $(BUILD)/bench
+$(BENCH_WORK)/obj/Vcorydon_nle_tb: $(BENCH_INPUTS)
+	mkdir -p $(BENCH_WORK)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
-	  --top-module corydon_nle_tb -Mdir $(BUILD)/bench/obj $(RTL) $(BENCH_FILES) >$(BUILD)/bench/build.log
+	  --top-module corydon_nle_tb -Mdir $(BENCH_WORK)/obj $(RTL) $(BENCH_FILES) >$(BENCH_WORK)/build.log
 
-bench: $(BUILD)/bench/obj/Vcorydon_nle_tb
+bench: $(BENCH_WORK)/obj/Vcorydon_nle_tb
 	@status=0; \
 	for test in $(TESTS); do \
 	  echo "bench: $$test"; \
-	  if ! $(BUILD)/bench/obj/Vcorydon_nle_tb +test=$$test +seed=$(SEED) +period_ns=$(PERIOD_NS) >$(BUILD)/bench/$$test.log 2>$(BUILD)/bench/$$test.err \
-	     || [ "$$(grep -v "^- " $(BUILD)/bench/$$test.log | tail -n 1)" != "BENCH PASS" ]; then \
-	    echo "bench: $$test FAILED, see $(BUILD)/bench/$$test.log"; status=1; \
+	  if ! $(BENCH_WORK)/obj/Vcorydon_nle_tb +test=$$test +seed=$(SEED) +period_ns=$(PERIOD_NS) >$(BENCH_WORK)/$$test.log 2>$(BENCH_WORK)/$$test.err \
+	     || [ "$$(grep -v "^- " $(BENCH_WORK)/$$test.log | tail -n 1)" != "BENCH PASS" ]; then \
+	    echo "bench: $$test FAILED, see $(BENCH_WORK)/$$test.log"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
@@ -48,17 +77,29 @@ include flow/flow.mk
 
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 
-# Continuous integration: bench with mutants, placement and its checks, and
-# the grade's lock and configuration
-test: ci-bench ci-place ci-early ci-floorplan ci-grade
+# Continuous integration: the released bench, the release 1.2 bench with
+# coverage and mutants on the patched RTL, placement and its checks, the
+# grades' configurations, and the ECO constraints on the resynthesized netlist
+test: ci-bench ci-eco ci-place ci-early ci-floorplan ci-grade ci-eco-early
 
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench
+	signoff run signoff/corydon_nle.toml --only lock,design,bench --out $(BUILD)/ci/bench
+
+ci-eco: $(ECO_STAMP)
+	signoff run signoff/corydon_nle_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/eco1_bench
 
 ci-place: place
 
-ci-grade:
+ci-grade: $(ECO_STAMP)
 	signoff run signoff/corydon_nle_1g25.toml --only lock,design --out $(BUILD)/ci/grade
+	signoff run signoff/corydon_nle_1g25_eco1.toml --only lock,design --out $(BUILD)/ci/1g25_eco1
+
+ECO_SYNTH_NETLIST := $(BUILD)/flow/eco1/results/asap7/corydon_nle/eco1/1_2_yosys.v
+
+ci-eco-early:
+	$(MAKE) --no-print-directory synth ECO=eco1
+	signoff run signoff/corydon_nle_eco1.toml --early $(ECO_SYNTH_NETLIST) --out $(BUILD)/ci/eco1_early
+	signoff run signoff/corydon_nle_1g25_eco1.toml --early $(ECO_SYNTH_NETLIST) --out $(BUILD)/ci/1g25_eco1_early
 
 ci-early: ci-place
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/ci/early
@@ -74,23 +115,49 @@ clean:
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_SDC := $(FLOW_RESULTS)/6_final.sdc
 CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
-VIEWS := $(BUILD)/views$(if $(GRADE),/$(GRADE))
-RELEASED_VIEWS := views$(if $(GRADE),/$(GRADE))
+VIEWS := $(BUILD)/views$(if $(or $(GRADE),$(ECO)),/$(FLOW_VARIANT))
+RELEASED_VIEWS := views$(if $(or $(GRADE),$(ECO)),/$(FLOW_VARIANT))
 
-signoff: views
+# Every level, or the one that GRADE and ECO select
+ALL_LEVELS := corydon_nle corydon_nle_1g25 corydon_nle_eco1 corydon_nle_1g25_eco1
+LEVELS ?= $(if $(or $(GRADE),$(ECO)),$(LEVEL),$(ALL_LEVELS))
+
+signoff:
 	@status=0; \
-	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/$(LEVEL) || status=1; \
+	for level in $(LEVELS); do \
+	  case $$level in \
+	    corydon_nle) vars="GRADE= ECO=" ;; \
+	    corydon_nle_1g25) vars="GRADE=1g25 ECO=" ;; \
+	    corydon_nle_eco1) vars="GRADE= ECO=eco1" ;; \
+	    corydon_nle_1g25_eco1) vars="GRADE=1g25 ECO=eco1" ;; \
+	    *) echo "signoff: FAIL unknown level $$level"; status=1; continue ;; \
+	  esac; \
+	  echo "signoff: level $$level"; \
+	  if ! $(MAKE) --no-print-directory signoff-level $$vars; then \
+	    echo "signoff: FAIL level $$level"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+signoff-level: views
+	@status=0; \
+	signoff run $(CONFIG) -j 8 --release --out $(BUILD)/signoff/$(LEVEL) || status=1; \
 	$(MAKE) --no-print-directory scripts-check || status=1; \
 	exit $$status
 
+# The ECO levels are compared with their grade's released database
+START_ODB := $(if $(ECO),$(abspath $(BUILD))/flow/$(if $(GRADE),$(GRADE),base)/results/asap7/corydon_nle/$(if $(GRADE),$(GRADE),base)/6_final.odb)
+XCHECK_SOURCE := $(if $(ECO),--source $(ECO_SRC))
+
 scripts-check:
 	@status=0; \
-	ODB=$(FINAL_ODB) LEF=$(VIEWS)/corydon_nle.lef RELEASED_LEF=views/corydon_nle.lef \
+	ODB=$(FINAL_ODB) LEF=$(VIEWS)/corydon_nle.lef RELEASED_LEF=views/corydon_nle.lef $(if $(ECO),START_ODB=$(START_ODB)) \
 	  openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
 	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/slvt_share.tcl || status=1; \
+	$(if $(ECO),ODB=$(FINAL_ODB) REPORT=$(BUILD)/spares_$(FLOW_VARIANT).rst openroad -exit -no_init scripts/spare_report.tcl || status=1;) \
 	$(MAKE) --no-print-directory history-report RUN=$(or $(RUN),$(notdir $(FLOW_WORK))) HISTORY_REPORT=$(HISTORY_WORK)/history_ports.rst || status=1; \
 	ODB=$(CTS_ODB) SDC="$(GRADE_SDC) constraints/corydon_nle_func.sdc" openroad -exit -no_init scripts/clock_report.tcl || status=1; \
-	scripts/xcheck.sh --period $(PERIOD_NS) || status=1; \
+	scripts/xcheck.sh --period $(PERIOD_NS) $(XCHECK_SOURCE) || status=1; \
 	scripts/xcheck.sh --period $(PERIOD_NS) --netlist $(FLOW_RESULTS)/1_2_yosys.v || status=1; \
 	scripts/scan_shift.sh $(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory views-compare || status=1; \
@@ -99,8 +166,8 @@ scripts-check:
 # History file by read port, from the routed database of run RUN
 # Each corner is timed in an OpenROAD session of its own. The last session
 # draws the picture in the GUI, so it runs under xvfb-run.
-HISTORY_WORK := $(BUILD)/history$(if $(GRADE),/$(GRADE))
-HISTORY_REPORT ?= runs/history_ports$(if $(GRADE),_$(GRADE)).rst
+HISTORY_WORK := $(BUILD)/history$(if $(or $(GRADE),$(ECO)),/$(FLOW_VARIANT))
+HISTORY_REPORT ?= runs/history_ports$(if $(or $(GRADE),$(ECO)),_$(FLOW_VARIANT)).rst
 
 history-report:
 	@test -n "$(RUN)" || { echo "history-report: FAIL set RUN to the run that made $(FINAL_ODB)"; exit 2; }

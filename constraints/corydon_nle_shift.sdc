@@ -85,8 +85,15 @@ set_false_path -hold -from $core_launch -to [get_clocks cfg_clk]
 # Asynchronous resets
 # The input delays only start the paths, which the bound below then replaces,
 # so they stay at zero here, where the shift budget is longer than the bound.
-set_input_delay {*}$core_reference 0 [get_ports rst_n]
-set_input_delay {*}$cfg_reference 0 [get_ports cfg_rst_n]
+# Release 1.2 counts them from the clock edge (constraints/corydon_nle_eco1.tcl).
+set core_reset_reference $core_reference
+set cfg_reset_reference $cfg_reference
+if {[info exists ::corydon_reset_from_edge]} {
+  set core_reset_reference [list -clock clk]
+  set cfg_reset_reference [list -clock cfg_clk]
+}
+set_input_delay {*}$core_reset_reference 0 [get_ports rst_n]
+set_input_delay {*}$cfg_reset_reference 0 [get_ports cfg_rst_n]
 # Each reset enters a two-flop synchronizer in its own domain, so its path is bounded, not timed.
 set_max_delay $::corydon_core_period -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # The synchronizer's first stage takes the reset at any time.

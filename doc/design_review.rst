@@ -194,3 +194,74 @@ that covers it.
        grade 1g25).
      - the released layout timed at 800 ps by class
        (``scripts/grade_timing.tcl``), run r13
+
+Release 1.2, programmable burst length
+--------------------------------------
+
+The plan of the release 1.2 ECO was reviewed against the requirements and
+the whole plan before the work was started. Each finding below changed the
+plan, and the last column names the test, check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - Every new flip-flop was put on the register map's clock, which ticks
+       for register accesses, not for beats. With ``BURST`` written to 3
+       while idle and no access after it, the copy of ``LENGTH`` kept 255,
+       the burst ran 256 beats and ``done`` came after 131,528 cycles instead
+       of 2,252.
+     - serious
+     - Each new flip-flop takes the clock of the registers beside it. The
+       copy of ``LENGTH`` is on the ingress capture gate, which opens in
+       every cycle while capture is armed.
+     - bench test ``burst_writes`` (write while idle, then beats with no
+       register traffic), on the RTL and in sign-off's gate-level bench of
+       each ECO netlist, runs r19 and r21
+   * - E-2
+     - The copy was loaded at the end of beat 0, so beat 0 was judged by the
+       previous burst's value: ``LENGTH`` from 0 to 15 ended the next burst
+       after one beat. "Beat ``LENGTH`` + 1" also read as ``LENGTH`` + 2
+       beats, and an 8-bit ``LENGTH`` + 1 wraps at 255.
+     - serious
+     - Beat 0 is compared with the register and later beats with the copy,
+       and a burst ends with the beat whose index from 0 equals ``LENGTH``.
+     - bench test ``burst_length`` (``LENGTH`` 0, 15 and 0 in a row, and 255
+       against release 1.0), run r21
+   * - E-3
+     - A functional ECO adds and removes gates, so a ``[frozen]`` table that
+       keeps logic and netlist must fail, placement fails on removed gates
+       and the clock tree on new sinks, and a mask set of release 1.1 cannot
+       be reused.
+     - serious
+     - The ECO levels keep ports, pins, pin order, outline, placement and
+       clock tree, with the removed gates and the added clock sinks listed
+       under ``except``. The floorplan check compares macros and grid with
+       the start database. Release 1.2 needs a full mask set, and its spare
+       cells make later changes metal-only.
+     - the ``frozen`` check of each ECO level, and
+       ``scripts/check_floorplan.tcl`` with ``START_ODB`` (faults
+       ``floorplan_macro_moved`` and ``floorplan_grid_changed``), run r19
+   * - E-4
+     - Hold repair judged at 889 ps can spend setup on paths that have
+       +6.5 ps at 800 ps and are SLVT already, and a swap after the repair
+       shortens clock-to-output at FF and undoes part of it.
+     - serious
+     - Each grade takes the ECO on its own released layout. In the grade
+       the threshold-voltage step runs first and the hold repair last,
+       guarded by setup at 800 ps at SS.
+     - the ``slack`` check of ``corydon_nle_1g25_eco1`` at SS and FF in both
+       modes, runs r18 and r19
+   * - E-5
+     - About 500 tied spares in the denominator would let the working cells
+       pass 35% SLVT while the figure reads under it.
+     - minor
+     - The SLVT share counts working standard cells only, without spares,
+       tie cells, fill and taps, and reports the spares apart.
+     - ``scripts/slvt_share.tcl`` on each ECO level, runs r17 to r19

@@ -173,8 +173,15 @@ complement, in that order from bit 0.
 Capture is armed (``STATUS.ARMED`` = 1) while ``CTRL.ENABLE`` is 1 and the
 engine is idle. A beat is captured when it is presented in a cycle in which
 capture is armed. The first beat captured is beat 0 of a burst. The burst ends
-with the beat that has ``ing_last`` set, or with the 256th beat, and has
-N = 4·B symbols for B beats. Capture closes with that beat, so the next beat
+with the beat that has ``ing_last`` set, or with the beat whose index from 0
+equals ``BURST.LENGTH``, whichever comes first, and has N = 4·B symbols for
+B beats. A burst therefore has at most ``LENGTH`` + 1 beats, and the reset
+value 255 gives the 256 beats of releases 1.0 and 1.1, which have no
+``BURST`` register and always end at the 256th beat.
+
+Beat 0 is compared with ``BURST`` itself. The ingress copies ``LENGTH`` when
+it takes beat 0 and compares every later beat of the burst with that copy,
+so one value of ``LENGTH`` holds for the whole burst (release 1.2). Capture closes with that beat, so the next beat
 is dropped even when it follows in the next cycle. The engine then runs, and
 capture is armed again in the cycle after ``done``. Every beat that is
 presented while capture is not armed is dropped and counted in ``DROPPED``.
@@ -274,8 +281,9 @@ field uses are ignored.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4E4C0104
-     - [31:16] 0x4E4C, [15:8] version 1, [7:0] LANES
+     - 0x4E4C0204
+     - [31:16] 0x4E4C, [15:8] version, [7:0] LANES. The version is 2 in
+       release 1.2 and 1 in releases 1.0 and 1.1 (0x4E4C0104)
    * - 0x0001
      - ``CTRL``
      - RW
@@ -318,6 +326,13 @@ field uses are ignored.
      - RO
      - 0
      - residual power [39:32] in [7:0]
+   * - 0x0009
+     - ``BURST``
+     - RW
+     - 0x000000FF
+     - [7:0] LENGTH, the index of the last beat of a burst that has no
+       ``ing_last`` before it. Other bits read 0. Release 1.2 only; in
+       releases 1.0 and 1.1 the address is unmapped
    * - 0x1000 + 2t + p
      - ``COEF``
      - RW window
@@ -337,7 +352,8 @@ field uses are ignored.
 In the windows t is the term (0 to 255) and p the polarization (0 for X, 1 for
 Y). ``ENABLE`` arms the ingress whenever the engine is idle, so bursts are
 taken one after another for as long as it is set. ``ACCUMULATE`` is sampled
-when the engine starts. ``BUSY`` is 1 from the third cycle after the last beat
+when the engine starts. A ``BURST`` write changes the register at once, and
+the outcome for bursts in flight is given in the tables below. ``BUSY`` is 1 from the third cycle after the last beat
 of a burst until the cycle of ``done``, and that includes any wait for the
 result link. ``ARMED`` is 1 while a beat presented at the pins would be
 captured.
@@ -383,6 +399,10 @@ Every access is served while ``BUSY`` is 1. Only the windows refuse.
    * - ``ID``, unmapped
      - the fixed value, or 0
      - ignored, no flag
+   * - ``BURST``
+     - the current value
+     - takes effect in the register at once and applies from the next
+       burst
    * - ``CTRL``
      - the current value
      - takes effect at once. ``ACCUMULATE`` applies from the next burst.
@@ -464,7 +484,7 @@ Arming and bursts in flight
        high
    * - ``ENABLE`` set while beats of a burst are already arriving
      - the first beat presented while armed becomes beat 0 of a burst of its
-       own, which ends at ``ing_last`` or at its 256th beat. The earlier beats
+       own, which ends at ``ing_last`` or at beat ``LENGTH``. The earlier beats
        are dropped and counted
    * - ``ENABLE`` set while the engine is busy
      - capture is armed in the cycle after ``done``
@@ -482,6 +502,53 @@ Arming and bursts in flight
    * - a beat with ``ing_last`` after 256 beats
      - the burst already ended at beat 256, so the beat is dropped and
        counted
+
+Burst length and capture (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core performs a ``BURST`` write at one ``clk`` edge, and the register
+holds the new value from that edge. The capture registers at the pins take
+beat 0 at an edge too. Beat 0 is judged with the register's value after
+that edge, and the copy for the later beats is loaded at the next edge. A
+write that the core performs at the edge that takes beat 0, or earlier,
+therefore applies to the whole burst, and a write performed at any later
+edge applies from the next burst. Because ``reg_req`` is asynchronous to
+``clk``, a write raised near beat 0 can fall on either side, and both
+outcomes are correct. A burst never mixes two values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``LENGTH`` = L, no ``ing_last``
+     - the burst ends with beat L and has L + 1 beats (1 to 256)
+   * - ``ing_last`` on beat L
+     - the burst ends with beat L, as without ``ing_last``
+   * - ``ing_last`` on a beat before beat L
+     - the burst ends with that beat
+   * - ``LENGTH`` = 255
+     - the burst ends with beat 255 or at ``ing_last``, exactly as in
+       release 1.0
+   * - ``BURST`` written while idle, before any beat, with no further
+       register access
+     - the next burst ends by the new value. Nothing but the write is
+       needed
+   * - ``BURST`` written during capture, after beat 0
+     - the running burst keeps the value it took at beat 0. The new value
+       applies from the next burst
+   * - ``BURST`` write performed at the edge that takes beat 0 at the pins,
+       or at the next edge
+     - the first applies to this burst and the second from the next
+       burst. Either way every beat of the burst is judged by one value
+   * - ``BURST`` written while ``BUSY``, or in the cycle of ``done``
+     - applies from the next burst, whose beat 0 can come no earlier than
+       the cycle after ``done``
+   * - ``LENGTH`` changed between bursts that follow each other
+     - each burst ends by the value that the register holds when its beat 0
+       is taken, also when the previous burst ended one cycle earlier
+   * - read of ``BURST`` during capture
+     - the register, not the copy of the running burst
 
 Register requests in a row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -531,6 +598,9 @@ domain. No port accepts a transfer while the logic behind it is in reset.
        sequence number
      - cleared
      - kept
+   * - ``BURST`` and the ingress copy of ``LENGTH`` (release 1.2)
+     - set to 255
+     - kept
    * - capture, engine, result buffer, ``res_valid``, ``done``, ``res_data``
      - stopped and cleared, ``res_data`` to 0
      - not affected
@@ -556,8 +626,9 @@ domain. No port accepts a transfer while the logic behind it is in reset.
    * - Ingress
      - a burst in capture is abandoned. Beats presented during the reset are
        neither captured nor counted. After it, ``ENABLE`` is 0, so beats are
-       dropped and counted until you set it
-     - not affected
+       dropped and counted until you set it, and ``LENGTH`` is 255
+     - not affected. A burst in capture ends by the value it took at beat 0,
+       and ``BURST`` keeps its value
    * - Result link
      - ``res_valid`` and ``done`` are low from the third ``clk`` edge after
        ``rst_n`` falls, and a record in flight is lost. The next record
@@ -635,6 +706,18 @@ Each case above is derived from the RTL. The table names the run of
      - every run with a burst, to within 16 cycles
    * - ``symbol_cycles`` of 128
      - ``workload``
+   * - bursts of 1, 2, 3, 64, 255 and 256 beats by ``LENGTH``, ``ing_last``
+       on and before the limit beat, ``LENGTH`` 0, 15 and 0 in successive
+       bursts, 255 against release 1.0, back-to-back bursts of different
+       lengths (release 1.2)
+     - ``burst_length``
+   * - ``BURST`` written while idle with no later register access, and in
+       each phase (idle, capture, near beat 0, ``BUSY``, the cycle of
+       ``done``) (release 1.2)
+     - ``burst_writes``
+   * - each reset alone and both together in mid-burst with ``LENGTH`` set,
+       ``BURST`` accessed in the first cycle after each reset (release 1.2)
+     - ``burst_resets``
    * - ``ENABLE`` set or cleared while beats arrive
      - not checked
    * - register port access time in ``cfg_clk`` cycles

@@ -709,3 +709,48 @@ and the hold buffers keep LVT, so the clock arrivals, the port-register
 offsets and the hold repair of release 1.0 stay. Hold at FF is therefore
 that of release 1.0, and setup at SS is limited by paths whose cells are
 all SLVT already.
+
+Release 1.2, programmable burst length
+--------------------------------------
+
+Release 1.2 adds the ``BURST`` register (address 0x0009, reset value 255)
+and raises the version in ``ID`` to 2 (:doc:`interface`, register map). A
+burst ends with the beat that has ``ing_last``, or with the beat whose index
+from 0 equals ``LENGTH``, whichever comes first. With ``LENGTH`` at 255 the
+block behaves as release 1.0. The ports, the result record, the latency
+B + (N + 1)·P + 72 and the throughput of P cycles a symbol do not change,
+because a burst of one beat was already possible with ``ing_last`` on beat 0,
+so the engine, the history fill and the lanes' masking need nothing new.
+
+Burst end
+~~~~~~~~~
+
+The ingress counts the accepted beats of a burst in ``beat_count``. It ends
+the burst in the cycle in which it accepts a beat that has ``ing_last`` or
+whose count equals the limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Limit
+   * - beat 0 (``beat_count`` = 0)
+     - ``BURST.LENGTH``, the register in the register map
+   * - beats 1 to 255
+     - ``length_copy``, loaded from ``BURST.LENGTH`` when beat 0 is accepted
+
+Beat 0 cannot use the copy, because the copy is loaded at the end of the
+cycle that accepts beat 0, and it would hold the previous burst's value. The
+later beats cannot use the register, because firmware can write it at any
+time. ``length_copy`` is clocked by the capture clock gate, which is open in
+every cycle while capture is armed and during the core reset. It is therefore
+loaded with every beat 0 whatever the register port does, and it is set to
+255 by the core reset, as ``BURST`` is. A write that reaches ``BURST`` in the
+cycle that accepts beat 0 is not seen by that burst at all, so a burst is
+always judged by one value (:doc:`interface`, burst length and capture).
+
+The register sits in the register map beside ``CTRL`` and is reset by the
+same core reset. The address decode takes 0x0009 as a register, and the read
+multiplexer returns ``LENGTH`` in bits 7 to 0. The change adds 16 flip-flops
+(8 for ``BURST``, 8 for the copy), an 8-bit compare with its select, the
+decode of address 9 and one input of the read multiplexer.

@@ -7,7 +7,11 @@ BASE_WORK := $(abspath $(FLOW_DIR)/..)/build/flow/base
 BASE_RESULTS := $(BASE_WORK)/results/asap7/corydon_nle/base
 
 # Release 1.0 builds in build/flow/base, a speed grade in build/flow/GRADE
-ifeq ($(GRADE),)
+# and the release 1.2 ECO of either in build/flow/eco1 or GRADE_eco1
+ifneq ($(ECO),)
+FLOW_VARIANT := $(if $(GRADE),$(GRADE)_)$(ECO)
+FLOW_CONFIG := $(FLOW_DIR)/config_$(FLOW_VARIANT).mk
+else ifeq ($(GRADE),)
 FLOW_VARIANT := base
 FLOW_CONFIG := $(FLOW_DIR)/config.mk
 else
@@ -30,7 +34,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place cts grt route eco final flow-clean
 
-ifeq ($(GRADE),)
+ifneq ($(ECO),)
+include $(FLOW_DIR)/eco1.mk
+else ifeq ($(GRADE),)
 
 # Synthesis maps to LVT alone, then the netlist is loaded with both flavours
 synth:

@@ -1,0 +1,121 @@
+# ECO 1: incremental route
+
+# Runs under the flow's environment (make ... run), so that the platform's
+# layers, rules and fill cells are those of the release.
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join $::env(CORYDON_FLOW) eco1 common.tcl]
+eco1_require ECO_IN_ODB ECO_SDC START_DUMP ROUTE_REPORT
+set ::clock_tree_built 1
+load_design [file tail $::env(ECO_IN_ODB)] [file tail $::env(ECO_SDC)]
+set block [ord::get_db_block]
+
+# Drop the functional setup check from scan_en, as the clock tree stage of
+# release 1.0 does: every sign-off mode holds scan_en by case analysis.
+set_false_path -setup -from [get_ports scan_en]
+
+# Read the connections of every net at the start
+set start [dict create]
+set handle [open $::env(START_DUMP)]
+while {[gets $handle line] >= 0} {
+  if {[lindex $line 0] ne "inst"} {
+    continue
+  }
+  set name [lindex $line 1]
+  foreach {pin net} [lindex $line 6] {
+    dict lappend start $net "$name/$pin"
+  }
+}
+close $handle
+set start_insts [dict create]
+set handle [open $::env(START_DUMP)]
+while {[gets $handle line] >= 0} {
+  if {[lindex $line 0] eq "inst"} {
+    dict set start_insts [lindex $line 1] [list [lindex $line 2] [lindex $line 3] [lindex $line 4]]
+  }
+}
+close $handle
+
+# Find the nets whose pins changed, and the new or moved cells
+set changed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set name [$net getName]
+  if {![dict exists $start $name] || [lsort [dict get $start $name]] ne [lsort $pins]} {
+    lappend changed $net
+  }
+}
+set new_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_insts $name]} {
+    lappend new_insts $inst
+    continue
+  }
+  lassign [dict get $start_insts $name] master x y
+  lassign [$inst getLocation] now_x now_y
+  if {$master ne [[$inst getMaster] getName] || $x != $now_x || $y != $now_y} {
+    lappend new_insts $inst
+  }
+}
+puts "eco1 route: [llength $changed] nets with changed pins, [llength $new_insts] new, moved or resized cells"
+
+# Route them again
+# The global router sees only what changes inside its incremental window,
+# so each changed net is connected again and each new cell placed again
+# there, after its old wires are taken off.
+global_route -start_incremental
+foreach inst $new_insts {
+  $inst setLocation {*}[$inst getLocation]
+}
+set rerouted 0
+foreach net $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr rerouted
+}
+global_route -end_incremental -allow_congestion
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+
+# Count what the router left
+set drc_count 0
+if {[file exists $::env(REPORTS_DIR)/eco1_route_drc.rpt]} {
+  set report [open $::env(REPORTS_DIR)/eco1_route_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr drc_count
+    }
+  }
+  close $report
+}
+puts "eco1 route: $rerouted nets routed again, $drc_count routing violations left"
+if {$drc_count > 0} {
+  eco1_fail "detailed route left $drc_count violations"
+}
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+set handle [open $::env(ROUTE_REPORT) w]
+puts $handle "nets routed again: $rerouted"
+puts $handle "new, moved or resized cells: [llength $new_insts]"
+puts $handle "routing violations left: $drc_count"
+close $handle
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+puts "eco1 route: wrote $::env(RESULTS_DIR)/5_route.odb"
