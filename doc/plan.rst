@@ -754,3 +754,100 @@ same core reset. The address decode takes 0x0009 as a register, and the read
 multiplexer returns ``LENGTH`` in bits 7 to 0. The change adds 16 flip-flops
 (8 for ``BURST``, 8 for the copy), an 8-bit compare with its select, the
 decode of address 9 and one input of the read multiplexer.
+
+Physical ECO
+~~~~~~~~~~~~
+
+Release 1.2 is made as an ECO on the released routed database of each
+grade: the layout of run r07 for ``corydon_nle_eco1`` and that of run r14
+for ``corydon_nle_1g25_eco1``. Every released cell, macro, wire, tree and
+chain carries over, and closure starts from signed-off timing. The change
+adds cells in the base layers, so release 1.2 needs a full mask set. The
+spare cells that it places let a later change be made in the metal layers
+alone.
+
+``flow/eco1/run.sh`` runs the stages below and saves a database after each.
+A stage runs again only when the content of one of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Database
+     - Work
+   * - resynthesis
+     - ``1_2_yosys.v``
+     - the patched RTL with the release's synthesis settings
+   * - functional patch
+     - ``eco1_1_functional.odb``
+     - copies the fan-in cones of the changed registers into the released
+       database and removes the gates that no longer drive anything
+   * - placement
+     - ``eco1_2_place.odb``
+     - places the new cells next to the cells that they connect to, with
+       every released cell locked, and links the new registers into the
+       chains
+   * - spares
+     - ``eco1_3_spares.odb``
+     - places about 1% of spare cells in clusters over every unit
+   * - threshold voltage (1g25 only)
+     - ``eco1_4_vt.odb``
+     - the grade's SLVT swap at 800 ps on the patched database
+   * - hold
+     - ``eco1_5_hold.odb``
+     - raises hold at FF with delay cells on the short branch
+   * - route
+     - ``5_route.odb``
+     - incremental global and detailed route of the changed nets, then
+       fill
+   * - finish
+     - ``6_final.odb``, ``6_final.gds``
+     - the flow's final report and GDS
+
+The functional patch compares the resynthesized netlist with the released
+database at every sink: the D pin of each register, the enable of each
+clock gate, each macro input and each output port. It simulates both on
+8,192 random values of the cone leaves (register outputs, macro outputs and
+inputs), which match by register name, so that only sinks whose function
+changed are taken. Each changed cone is copied only down to the first net
+whose function the database already has. After the patch the same
+comparison is run again on the patched database and must find no
+difference. ``equiv`` in sign-off then proves the final netlist against the
+resynthesized one.
+
+The new registers are scan flip-flops of the release's type (SDFHx1). Each
+takes its clock from the leaf net of the nearest released register of its
+own module and clock: the ``BURST`` register from the register map's
+registers beside ``CTRL``, and ``length_copy`` from the ingress capture
+registers on the capture gate (:doc:`design_review`, E-1). No clock gate is
+added and no tree is rebuilt. Each is linked into the scan chain after the
+nearest released scan flip-flop on the same clock net, so chain lengths grow
+by at most 16.
+
+Hold
+~~~~
+
+Both released grades sign off with +5.4 ps of hold at FF, and chip-level
+flat timing reads hold inside a block 4 to 6 ps worse than the block alone.
+Release 1.2 therefore raises hold to at least +10 ps at FF in both modes.
+The hold stage times the database at FF in each mode, one session a mode as
+sign-off does, with the wires extracted from the released layout, and takes
+every path below 13 ps. For each, it walks back from the endpoint and puts
+a BUFx2 (12 to 14 ps at FF, 21 to 25 ps at SS) in front of the first load
+pin whose worst setup slack at SS, at the level's own period, is 40 ps or
+more. A pin that a long path shares is passed over for one nearer the
+launch. Rounds repeat until no path is below 13 ps. The grade runs its
+threshold-voltage step before this stage (:doc:`design_review`, E-4).
+
+Spare cells
+~~~~~~~~~~~
+
+About 1% of the standard cells are added as spares, in clusters of twelve:
+two NAND2x1, two NOR2x1, two INVx1, one BUFx2, one AO22x1, one AOI21x1, one
+AOI22x1, one SDFHx1 and the cluster's own TIELOx1, which ties every input
+low. The kit has no two-input multiplexer, so an AO22x1 with one of the
+cluster's inverters on the select serves as one. The clusters are shared
+out over the units by their register count, two at least a unit, and
+spread over each unit's registers. Spares are marked dont_touch and are
+left out of the SLVT share, which counts working standard cells only
+(:doc:`design_review`, E-5).

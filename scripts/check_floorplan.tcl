@@ -457,11 +457,23 @@ proc next_scan_cells {net depth} {
   return $found
 }
 
+# Count the scan flops, without the spares
+# Spare flops have every input tied low and sit on no chain until a metal
+# change uses them.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
+}
+if {$spare_flops} {
+  puts "check_floorplan: $spare_flops spare scan flops left out of the chain and scan enable checks"
 }
 set lengths {}
 set chained 0
@@ -554,7 +566,7 @@ set enabled 0
 set first_miss ""
 set misses 0
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set source [enable_source [$inst findITerm SE]]
@@ -631,6 +643,147 @@ if {[info exists ::env(LEF)] != [info exists ::env(RELEASED_LEF)]} {
       fail "[llength $differences] differences from $::env(RELEASED_LEF), first [lindex $differences 0]"
     } else {
       pass "outline [dict get $built SIZE] um and [expr {[dict size $built] - 1}] pins equal those of $::env(RELEASED_LEF)"
+    }
+  }
+}
+
+# Macros and power grid against the start database
+# An ECO builds on the database that it starts from, so each macro and
+# each supply shape must be exactly where that database has them.
+proc macro_places {block} {
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set found [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+        [$inst getOrient] [$inst getPlacementStatus]]
+    }
+  }
+  return $found
+}
+
+proc describe_macro {place} {
+  lassign $place master x y orientation status
+  return [format "%s at (%.3f, %.3f) %s %s" $master [microns $x] [microns $y] $orientation $status]
+}
+
+proc supply_shapes {block} {
+  set found [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set shapes {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          set shape [list wire [[$box getTechLayer] getName]]
+        } elseif {[$box getTechVia] ne "NULL"} {
+          set shape [list via [[$box getTechVia] getName]]
+        } else {
+          set shape [list via [[$box getBlockVia] getName]]
+        }
+        lappend shapes [concat $shape [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set found [$net getName] [lsort $shapes]
+  }
+  return $found
+}
+
+proc describe_shape {shape} {
+  lassign $shape kind name left bottom right top
+  return [format "%s %s (%.3f, %.3f) to (%.3f, %.3f)" $kind $name \
+    [microns $left] [microns $bottom] [microns $right] [microns $top]]
+}
+
+proc shape_summary {shapes} {
+  set vias [llength [lsearch -all -exact -index 0 $shapes via]]
+  return [format "%d shapes of which %d vias, crc32 %08x" [llength $shapes] $vias [zlib crc32 [join $shapes \n]]]
+}
+
+# Walk both sorted lists to the first shape that only one of them holds
+proc first_difference {shapes start_shapes} {
+  set count [llength $shapes]
+  set start_count [llength $start_shapes]
+  set i 0
+  set j 0
+  while {$i < $count || $j < $start_count} {
+    set shape [lindex $shapes $i]
+    set start_shape [lindex $start_shapes $j]
+    if {$i < $count && $j < $start_count && $shape eq $start_shape} {
+      incr i
+      incr j
+    } elseif {$j >= $start_count || ($i < $count && [string compare $shape $start_shape] < 0)} {
+      return "[describe_shape $shape] is not in the start database"
+    } else {
+      return "[describe_shape $start_shape] of the start database is missing"
+    }
+  }
+  return "none"
+}
+
+if {[info exists ::env(START_ODB)]} {
+  puts "check_floorplan: reading the start database $::env(START_ODB)"
+  set start_db [odb::dbDatabase_create]
+  set start_block ""
+  if {[file readable $::env(START_ODB)] && ![catch {odb::read_db $start_db $::env(START_ODB)}]
+      && [$start_db getChip] ne "NULL"} {
+    set start_block [[$start_db getChip] getBlock]
+  }
+  if {$start_block eq "" || $start_block eq "NULL"} {
+    fail "cannot read the start database $::env(START_ODB)"
+  } elseif {[$start_block getDbUnitsPerMicron] != [$block getDbUnitsPerMicron]} {
+    fail "the start database has [$start_block getDbUnitsPerMicron] units per micron, not [$block getDbUnitsPerMicron]"
+  } else {
+
+    # Compare the macros
+    set start_macros [macro_places $start_block]
+    set now_macros [macro_places $block]
+    set differences {}
+    dict for {name place} $start_macros {
+      if {![dict exists $now_macros $name]} {
+        lappend differences "$name is missing"
+      } elseif {[dict get $now_macros $name] ne $place} {
+        lappend differences "$name is [describe_macro [dict get $now_macros $name]], not [describe_macro $place]"
+      }
+    }
+    foreach name [dict keys $now_macros] {
+      if {![dict exists $start_macros $name]} {
+        lappend differences "$name is not in the start database"
+      }
+    }
+    if {![dict size $start_macros]} {
+      fail "the start database holds no macros"
+    } elseif {[llength $differences]} {
+      fail "[llength $differences] of [dict size $start_macros] macros differ from the start database, first [lindex $differences 0]"
+    } else {
+      pass "[dict size $start_macros] macros equal those of the start database in master, location, orientation and status"
+    }
+
+    # Compare the special wires of each supply net
+    set start_grid [supply_shapes $start_block]
+    set grid [supply_shapes $block]
+    if {![dict size $start_grid]} {
+      fail "the start database holds no supply nets"
+    }
+    foreach net_name [lsort -unique [concat [dict keys $start_grid] [dict keys $grid]]] {
+      if {![dict exists $grid $net_name]} {
+        fail "power grid net $net_name of the start database is missing"
+        continue
+      }
+      if {![dict exists $start_grid $net_name]} {
+        fail "power grid net $net_name is not in the start database"
+        continue
+      }
+      set shapes [dict get $grid $net_name]
+      set start_shapes [dict get $start_grid $net_name]
+      if {![llength $start_shapes]} {
+        fail "power grid net $net_name has no special wires in the start database"
+      } elseif {$shapes eq $start_shapes} {
+        pass "power grid net $net_name equals the start database, [shape_summary $shapes]"
+      } else {
+        fail "power grid net $net_name differs from the start database, [shape_summary $shapes] against [shape_summary $start_shapes], first [first_difference $shapes $start_shapes]"
+      }
     }
   }
 }

@@ -139,11 +139,21 @@ for {set chain 0} {$chain < 8} {incr chain} {
 close $report
 
 # Every scan flop must sit on a chain
+# Spare flops are tied low and join no chain until a metal change uses them.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
+}
+if {$spare_flops} {
+  puts "scan_shift: $spare_flops spare scan flops left out"
 }
 puts "scan_shift: $chained of $scan_flops scan flops are on the chains"
 if {$chained != $scan_flops} {

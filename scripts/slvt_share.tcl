@@ -20,12 +20,16 @@ if {$block eq "NULL" || $block eq ""} {
   exit 2
 }
 
-# Count placed standard cells by flavour
+# Count the working standard cells by flavour
 # Fill, taps and macros are left out, so the share is that of the logic,
-# buffers and clock cells.
+# buffers and clock cells. Spare and tie cells are counted apart and kept out
+# of the denominator, because some 500 tied spares would dilute the share.
 set total 0
 set slvt 0
 set skipped 0
+set ties 0
+set spare_ties 0
+set spares [dict create SL 0 L 0 R 0 other 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -34,6 +38,19 @@ foreach inst [$block getInsts] {
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP_PRE ENDCAP_POST ENDCAP}
       || [regexp {^(FILLER|FILLERxp5|TAPCELL|DECAP)} [$master getName]]} {
     incr skipped
+    continue
+  }
+  set tie [regexp {^TIE(HI|LO)} [$master getName]]
+  if {[string match spare_* [$inst getName]]} {
+    if {![regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} {
+      set flavour other
+    }
+    dict incr spares $flavour
+    incr spare_ties $tie
+    continue
+  }
+  if {$tie} {
+    incr ties
     continue
   }
   incr total
@@ -46,10 +63,14 @@ if {$total == 0} {
   exit 2
 }
 puts "slvt_share: $skipped fill and tap cells left out"
+puts "slvt_share: $ties tie cells left out"
+set spare_count [tcl::mathop::+ {*}[dict values $spares]]
+puts [format "slvt_share: %d spare cells left out, %d SLVT, %d LVT, %d RVT, %d other, %d of them tie cells" \
+  $spare_count [dict get $spares SL] [dict get $spares L] [dict get $spares R] [dict get $spares other] $spare_ties]
 
 # Judge the share
 set share [expr {100.0 * $slvt / $total}]
-puts [format "slvt_share: %d SLVT of %d placed standard cells without fill and taps, %.2f%% (limit %.0f%%)" $slvt $total $share $limit_pct]
+puts [format "slvt_share: %d SLVT of %d working standard cells, %.2f%% (limit %.0f%%)" $slvt $total $share $limit_pct]
 if {$share > $limit_pct} {
   puts "slvt_share: FAIL"
   exit 1

@@ -90,3 +90,98 @@ min = 0.010
 figure = "bench_symbol_cycles"
 max = 128
 
+# Committed hand-off views, refreshed by make views-release ECO=eco1
+[[rebuilt]]
+committed = "views/eco1/corydon_nle.lef"
+built = "build/views/eco1/corydon_nle.lef"
+
+[[rebuilt]]
+committed = "views/eco1/corydon_nle_*.lib"
+built = "build/views/eco1/corydon_nle_*.lib"
+
+# Faults for the project's own checks
+# Each build changes a file of the copy in place, and each command is the
+# check as the Makefile runs it.
+[[fault]]
+name = "floorplan_pin_edge"
+build = "env TARGET=build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb openroad -exit -no_init tests/faults/floorplan_pin_edge.tcl"
+command = "env ODB=build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "check_floorplan: FAIL port done is on the west edge, not east"
+needs = ["build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb"]
+
+[[fault]]
+name = "floorplan_macro_moved"
+build = "env TARGET=build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb openroad -exit -no_init tests/faults/floorplan_macro_moved.tcl"
+command = "env ODB=build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb START_ODB=build/flow/base/results/asap7/corydon_nle/base/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "check_floorplan: FAIL 1 of 8 macros differ from the start database"
+needs = ["build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb", "build/flow/base/results/asap7/corydon_nle/base/6_final.odb"]
+
+[[fault]]
+name = "floorplan_grid_changed"
+build = "env TARGET=build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb openroad -exit -no_init tests/faults/floorplan_grid_changed.tcl"
+command = "env ODB=build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb START_ODB=build/flow/base/results/asap7/corydon_nle/base/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "check_floorplan: FAIL power grid net VDD differs from the start database"
+needs = ["build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb", "build/flow/base/results/asap7/corydon_nle/base/6_final.odb"]
+
+[[fault]]
+name = "slvt_swap"
+build = "env TARGET=build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb openroad -exit -no_init tests/faults/slvt_swap.tcl"
+command = "env ODB=build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb openroad -exit -no_init scripts/slvt_share.tcl"
+says = "slvt_share: FAIL"
+needs = ["build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb"]
+
+[[fault]]
+name = "spare_untied"
+build = "env TARGET=build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb openroad -exit -no_init tests/faults/spare_untied.tcl"
+command = "env ODB=build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb openroad -exit -no_init scripts/spare_report.tcl"
+says = "spare_report: FAIL spare inputs not tied to the TIELO net of their own cluster"
+needs = ["build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb"]
+
+[[fault]]
+name = "history_port_name"
+build = "env TARGET=build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb openroad -exit -no_init tests/faults/history_port_name.tcl"
+command = "make history-report ECO=eco1 RUN=fault HISTORY_REPORT=build/history/eco1/history_ports.rst"
+says = "history_ports: FAIL found 23 read ports"
+needs = ["build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb"]
+
+[[fault]]
+name = "clock_tree_removed"
+build = "env TARGET=build/flow/eco1/results/asap7/corydon_nle/eco1/4_cts.odb openroad -exit -no_init tests/faults/clock_tree_removed.tcl"
+command = "env ODB=build/flow/eco1/results/asap7/corydon_nle/eco1/4_cts.odb openroad -exit -no_init scripts/clock_report.tcl"
+says = "clock_report: ERROR clock cfg_clk has no clock tree"
+needs = ["build/flow/eco1/results/asap7/corydon_nle/eco1/4_cts.odb"]
+
+[[fault]]
+name = "xcheck_res_valid_reset"
+patch = "tests/faults/xcheck_res_valid_reset.patch"
+command = "scripts/xcheck.sh"
+says = "res_valid is unknown"
+
+[[fault]]
+name = "scan_enable_low"
+build = "env TARGET=build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb openroad -exit -no_init tests/faults/scan_enable_low.tcl"
+command = "scripts/scan_shift.sh build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb"
+says = "scan_shift: chain 3 has"
+needs = ["build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb"]
+
+[[fault]]
+name = "model_arc"
+build = "env TARGET=build/views/eco1/corydon_nle_slow.lib tclsh tests/faults/model_arc.tcl"
+command = "make views-compare ECO=eco1"
+says = "compare_views: ing_valid clk setup_rising rise model"
+needs = ["build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb", "build/views/eco1/corydon_nle_slow.spef", "build/views/eco1/corydon_nle_fast.spef"]
+release = true
+
+[[fault]]
+name = "scan_enable_open"
+build = "env TARGET=build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb openroad -exit -no_init tests/faults/scan_enable_open.tcl"
+command = "env ODB=build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "scan flops take SE from elsewhere than scan_en"
+needs = ["build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb"]
+
+[[fault]]
+name = "floorplan_lef_pin"
+build = "env TARGET=build/views/eco1/corydon_nle.lef tclsh tests/faults/floorplan_lef_pin.tcl"
+command = "env ODB=build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb LEF=build/views/eco1/corydon_nle.lef RELEASED_LEF=views/corydon_nle.lef openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "differences from views/corydon_nle.lef, first PIN res_valid differs"
+needs = ["build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb", "build/views/eco1/corydon_nle.lef"]

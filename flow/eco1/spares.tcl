@@ -167,7 +167,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Keep the spares out of every later repair
+# Connect their supplies, then keep them out of every later repair
+# global_connect passes over dont_touch cells, so it runs first.
+global_connect
 foreach inst $spares {
   $inst setDoNotTouch 1
 }

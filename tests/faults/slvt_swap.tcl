@@ -12,7 +12,7 @@ set count 0
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_L $name]} {
+  if {![string match *_ASAP7_75t_L $name] || [$inst isDoNotTouch]} {
     continue
   }
   if {[incr count] % 5 >= 2} {
