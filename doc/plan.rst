@@ -745,9 +745,11 @@ later beats cannot use the register, because firmware can write it at any
 time. ``length_copy`` is clocked by the capture clock gate, which is open in
 every cycle while capture is armed and during the core reset. It is therefore
 loaded with every beat 0 whatever the register port does, and it is set to
-255 by the core reset, as ``BURST`` is. A write that reaches ``BURST`` in the
-cycle that accepts beat 0 is not seen by that burst at all, so a burst is
-always judged by one value (:doc:`interface`, burst length and capture).
+255 by the core reset, as ``BURST`` is. A write that the core performs at
+the edge that loads the copy, or later, is not seen by that burst at all,
+and one performed at the edge that takes beat 0 at the pins, or earlier, is
+seen by all of it, so a burst is always judged by one value
+(:doc:`interface`, burst length and capture).
 
 The register sits in the register map beside ``CTRL`` and is reset by the
 same core reset. The address decode takes 0x0009 as a register, and the read

@@ -7,7 +7,9 @@ import json
 import sys
 
 SOURCE = "build/eco1/src/"
-NEW_TESTS = ["burst_length", "burst_writes", "burst_resets"]
+# The writes and resets tests share one run, to keep the bench within its
+# limit of twelve runs.
+NEW_RUNS = ["burst_length", "burst_writes,burst_resets"]
 
 
 def eco_design(released, variant):
@@ -19,7 +21,7 @@ def eco_design(released, variant):
     bench = design["bench"]
     bench["files"] = [SOURCE + path for path in bench["files"]]
     plusargs = [arg for arg in bench["plusargs"] if not arg.startswith("+test=workload")]
-    plusargs += ["+test=%s +seed=1" % test for test in NEW_TESTS]
+    plusargs += ["+test=%s +seed=1" % test for test in NEW_RUNS]
     plusargs += [arg for arg in bench["plusargs"] if arg.startswith("+test=workload")]
     bench["plusargs"] = plusargs
     design["model"] = SOURCE + design["model"]
