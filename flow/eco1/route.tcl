@@ -4,7 +4,7 @@
 # layers, rules and fill cells are those of the release.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(CORYDON_FLOW) eco1 common.tcl]
-eco1_require ECO_IN_ODB ECO_SDC START_DUMP ROUTE_REPORT
+eco1_require ECO_IN_ODB ECO_SDC START_DUMP ROUTE_REPORT ROUTE_LOG
 set ::clock_tree_built 1
 load_design [file tail $::env(ECO_IN_ODB)] [file tail $::env(ECO_SDC)]
 set block [ord::get_db_block]
@@ -79,10 +79,19 @@ foreach net $changed {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  # The spares and their tie nets are dont_touch, so the mark is lifted
+  # while a pin is connected again and then put back.
+  set net_kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set inst_kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $inst setDoNotTouch $inst_kept
   }
+  $net setDoNotTouch $net_kept
   incr rerouted
 }
 global_route -end_incremental -allow_congestion
@@ -90,7 +99,54 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -verbose
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
+
+# Route, and route again a net whose pin the router cannot reach
+# The router can stop with DRT-1231 on a released net beside a new cell,
+# whose old wires then block the pin. That net's wires are taken off and it
+# goes through the incremental global route again.
+set retried {}
+set retried_pins {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  # The error names the pin in the log alone, so the last one there is taken.
+  set pin_name ""
+  set log_file $::env(ROUTE_LOG)
+  if {[file readable $log_file]} {
+    set handle [open $log_file]
+    foreach line [split [read $handle] "\n"] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+    }
+    close $handle
+  }
+  if {$attempt > 10 || $pin_name eq "" || [lsearch -exact $retried_pins $pin_name] >= 0} {
+    eco1_fail "detailed route stopped: $message"
+  }
+  lappend retried_pins $pin_name
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    eco1_fail "detailed route stopped at $pin_name, which is not in the database"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  puts "eco1 route: attempt $attempt stopped at $pin_name, routing [$net getName] again"
+  lappend retried [$net getName]
+  global_route -start_incremental
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  foreach iterm [$net getITerms] {
+    set owner [$iterm getInst]
+    set owner_kept [$owner isDoNotTouch]
+    $owner setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $owner setDoNotTouch $owner_kept
+  }
+  global_route -end_incremental -allow_congestion
+}
 
 # Count what the router left
 set drc_count 0
@@ -113,6 +169,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 set handle [open $::env(ROUTE_REPORT) w]
 puts $handle "nets routed again: $rerouted"
+puts $handle "nets routed again after DRT-1231: [llength $retried] [join $retried { }]"
 puts $handle "new, moved or resized cells: [llength $new_insts]"
 puts $handle "routing violations left: $drc_count"
 close $handle

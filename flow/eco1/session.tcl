@@ -58,6 +58,15 @@ if {$::env(ACTION) eq "hold"} {
   puts "eco1 timing: [llength $paths] hold paths below $::env(HOLD_TARGET_PS) ps"
 }
 
+# Print the worst path from a port, with the clock paths expanded
+if {$::env(ACTION) eq "path"} {
+  eco1_require FROM
+  close $handle
+  report_checks -from [get_ports $::env(FROM)] -path_delay max -format full_clock_expanded \
+    -fields {input_pin} -digits 1 -no_line_splits >> $::env(OUT)
+  set handle [open $::env(OUT) a]
+}
+
 # Give the worst setup slack through each listed pin
 if {$::env(ACTION) eq "setup"} {
   eco1_require PINS
