@@ -95,6 +95,29 @@ foreach net $changed {
   incr rerouted
 }
 global_route -end_incremental -allow_congestion
+
+# Keep the detailed router to the changed nets
+# The database holds the release's guide on every net, and the detailed
+# router then routes the whole block again over its old wires. Taking the
+# guides off the unchanged nets leaves their wires as they are.
+set routed_again [dict create]
+foreach net $changed {
+  dict set routed_again [$net getName] 1
+}
+proc clear_guides {block routed_again} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $routed_again [$net getName]]} {
+      continue
+    }
+    if {[llength [$net getGuides]] > 0} {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  puts "eco1 route: guides taken off $cleared unchanged nets"
+}
+clear_guides $block $routed_again
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
@@ -146,6 +169,8 @@ for {set attempt 1} {1} {incr attempt} {
     $owner setDoNotTouch $owner_kept
   }
   global_route -end_incremental -allow_congestion
+  dict set routed_again [$net getName] 1
+  clear_guides $block $routed_again
 }
 
 # Count what the router left
