@@ -155,6 +155,7 @@ scripts-check:
 	  openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
 	ODB=$(FINAL_ODB) openroad -exit -no_init scripts/slvt_share.tcl || status=1; \
 	$(if $(ECO),ODB=$(FINAL_ODB) REPORT=$(BUILD)/spares_$(FLOW_VARIANT).rst openroad -exit -no_init scripts/spare_report.tcl || status=1;) \
+	$(if $(ECO),python3 scripts/frozen_except.py --check $(or $(GRADE),base) || status=1;) \
 	$(MAKE) --no-print-directory history-report RUN=$(or $(RUN),$(notdir $(FLOW_WORK))) HISTORY_REPORT=$(HISTORY_WORK)/history_ports.rst || status=1; \
 	ODB=$(CTS_ODB) SDC="$(GRADE_SDC) constraints/corydon_nle_func.sdc" openroad -exit -no_init scripts/clock_report.tcl || status=1; \
 	scripts/xcheck.sh --period $(PERIOD_NS) $(XCHECK_SOURCE) || status=1; \

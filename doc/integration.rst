@@ -495,3 +495,58 @@ release 1.0:
 
    compare_views: 1058 arcs, largest difference 0.097 ps, 0 misses   (SS)
    compare_views: 1058 arcs, largest difference 0.055 ps, 0 misses   (FF)
+
+Release 1.2
+-----------
+
+Release 1.2 adds the ``BURST`` register and raises the ``ID`` version to 2
+(:doc:`interface`, register map). Both grades are built again as an ECO on
+their released layouts: ``corydon_nle_eco1`` at 889 ps and
+``corydon_nle_1g25_eco1`` at 800 ps. The ports, the pin order and shapes,
+the outline, the macros, the supply grid and the scan chains' ends are those
+of releases 1.0 and 1.1, so the LEF of each ECO level equals
+``views/corydon_nle.lef``. The views are in ``views/eco1/`` and
+``views/1g25_eco1/``. The change adds standard cells, so release 1.2 needs a
+full mask set.
+
+Reset bound
+~~~~~~~~~~~
+
+Each reset input is bounded by a ``set_max_delay`` of one core period to the
+first stage of its synchronizer, with clock latency ignored and no hold
+check. In releases 1.0 and 1.1 the reset input delay counts from the clock
+arrival at the reference register, as the data ports' delays do (about
+358 ps of insertion at SS), so the bound measures that insertion, the input
+delay (400 ps at 889 ps, 360 ps at 800 ps, 0 in shift mode) and the wire
+from the pin to the synchronizer, against one period. It reads tighter than
+one period from the pin by about 760 ps at 889 ps. In release 1.2 the reset
+input delay counts from the clock edge (``constraints/corydon_nle_eco1.tcl``),
+so the bound measures the input delay and the wire to the first synchronizer
+stage against one period (run r16). Your reset tree may therefore take up to
+the period less the input delay, 489 ps at 889 ps and 440 ps at 800 ps, from
+its source to the block's pin.
+
+Spare cells
+~~~~~~~~~~~
+
+Each ECO layout holds about 1% of its standard cells as spares, in clusters
+of twelve named ``spare_UNIT_K_TYPE_N`` over every unit. A cluster holds two
+NAND2x1, two NOR2x1, two INVx1, one BUFx2, one AO22x1, one AOI21x1, one
+AOI22x1 and one SDFHx1, and the TIELOx1 ``spare_UNIT_K_tie``, whose net
+``spare_UNIT_K_low`` ties every input of the cluster low. The outputs are
+open. The AO22x1 serves as a two-input multiplexer with one of the
+cluster's inverters on the select, because the kit has none.
+``scripts/spare_report.tcl`` lists them by unit.
+
+A later change that needs new gates takes them from the nearest cluster and
+is made in the metal layers alone:
+
+1. Take the wanted inputs of the spare off the tie net and connect them, and
+   its output, with new wires on M2 to M7. Leave the other spares tied.
+2. A spare flip-flop takes its clock from the leaf net of the registers
+   beside it, as the new registers of release 1.2 do, and its ``SE`` from
+   the scan-enable net of the same registers. It is not on a scan chain, so
+   either link it into the nearest chain (``SI`` from the previous flop's
+   ``QN``, its ``QN`` to the next flop's ``SI``) or leave it out of scan.
+3. The spares are marked dont_touch, so repair and sizing leave them alone.
+   Clear the mark on the cells that you use.

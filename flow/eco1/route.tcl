@@ -96,28 +96,70 @@ foreach net $changed {
 }
 global_route -end_incremental -allow_congestion
 
-# Keep the detailed router to the changed nets
-# The database holds the release's guide on every net, and the detailed
-# router then routes the whole block again over its old wires. Taking the
-# guides off the unchanged nets leaves their wires as they are.
 set routed_again [dict create]
 foreach net $changed {
   dict set routed_again [$net getName] 1
 }
-proc clear_guides {block routed_again} {
-  set cleared 0
+
+# Hold the unchanged nets in place
+# Each unchanged net is made special for the detailed route, with its wire
+# copied as special wires, which the router keeps as fixed shapes, and its
+# own wire set aside. The wires are put back once the changed nets are
+# routed, so every released wire stays exactly as it was.
+proc hold_unchanged {block routed_again} {
+  set held [dict create]
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $routed_again [$net getName]]} {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $routed_again [$net getName]]} {
       continue
     }
-    if {[llength [$net getGuides]] > 0} {
-      $net clearGuides
-      incr cleared
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
     }
+    set special [odb::dbSWire_create $net ROUTED]
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $special $via $x $y NONE
+        } else {
+          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    $wire detach
+    $net setSpecial
+    $net clearGuides
+    dict set held $net $wire
   }
-  puts "eco1 route: guides taken off $cleared unchanged nets"
+  puts "eco1 route: [dict size $held] unchanged nets held as special wires"
+  return $held
 }
-clear_guides $block $routed_again
+
+proc release_unchanged {held} {
+  dict for {net wire} $held {
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    $wire attach $net
+  }
+  puts "eco1 route: [dict size $held] unchanged nets given back their wires"
+}
+
+set held [dict create]
+if {[info exists ::env(ECO_ROUTE_MODE)] && $::env(ECO_ROUTE_MODE) eq "held"} {
+  set held [hold_unchanged $block $routed_again]
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
@@ -155,6 +197,14 @@ for {set attempt 1} {1} {incr attempt} {
   set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
   puts "eco1 route: attempt $attempt stopped at $pin_name, routing [$net getName] again"
   lappend retried [$net getName]
+  if {[dict exists $held $net]} {
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    odb::dbWire_destroy [dict get $held $net]
+    dict unset held $net
+  }
   global_route -start_incremental
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -170,8 +220,8 @@ for {set attempt 1} {1} {incr attempt} {
   }
   global_route -end_incremental -allow_congestion
   dict set routed_again [$net getName] 1
-  clear_guides $block $routed_again
 }
+release_unchanged $held
 
 # Count what the router left
 set drc_count 0
