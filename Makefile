@@ -41,13 +41,14 @@ eco-src: $(ECO_STAMP)
 
 $(ECO_STAMP): FORCE
 	@mkdir -p $(BUILD)/eco1; \
-	sha256sum rtl/* tb/*.sv tb/cells/* tb/macros/* model/* $(ECO_PATCHES) >$(ECO_STAMP).new; \
-	if [ -d $(ECO_SRC) ] && cmp -s $(ECO_STAMP).new $(ECO_STAMP); then \
-	  echo "eco-src: the patched sources are up to date"; rm $(ECO_STAMP).new; \
+	new=$(ECO_STAMP).new.$$$$; \
+	sha256sum rtl/* tb/*.sv tb/cells/* tb/macros/* model/* $(ECO_PATCHES) >$$new; \
+	if [ -d $(ECO_SRC) ] && cmp -s $$new $(ECO_STAMP); then \
+	  echo "eco-src: the patched sources are up to date"; rm $$new; \
 	else \
 	  rm -rf $(ECO_SRC) $(ECO_STAMP) && mkdir -p $(ECO_SRC) && cp -r rtl tb model $(ECO_SRC)/ \
 	  && for patch in $(ECO_PATCHES); do echo "eco-src: applying $$patch"; patch -s -p1 -d $(ECO_SRC) <$$patch || exit 1; done \
-	  && mv $(ECO_STAMP).new $(ECO_STAMP); \
+	  && mv $$new $(ECO_STAMP); \
 	fi
 
 BENCH_INPUTS := $(if $(ECO),$(ECO_STAMP),$(RTL) $(BENCH_FILES))

@@ -207,3 +207,23 @@ images of earlier runs, scaled down with ImageMagick ``convert -resize 300x
      - 0
      - 0
      - 7,762
+   * - r16
+     - 4d628dd
+     - releases 1.0 and 1.1 rebuilt as r07 and r14; reset bound read in
+       both grades
+     - +20.2, +6.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 7,876
+   * - r21
+     - 2eaa02d
+     - release 1.2 bench, coverage and mutants on the patched RTL: pass,
+       100% line and branch coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

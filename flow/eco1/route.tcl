@@ -164,39 +164,17 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -verbose
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
+# Held wires cannot move, so the router stops early there and what it leaves
+# is routed again with the held nets involved released.
+if {[dict size $held] > 0} {
+  lappend route_args -droute_end_iter 12
+}
 
-# Route, and route again a net whose pin the router cannot reach
-# The router can stop with DRT-1231 on a released net beside a new cell,
-# whose old wires then block the pin. That net's wires are taken off and it
-# goes through the incremental global route again.
-set retried {}
-set retried_pins {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
-    break
-  }
-  # The error names the pin in the log alone, so the last one there is taken.
-  set pin_name ""
-  set log_file $::env(ROUTE_LOG)
-  if {[file readable $log_file]} {
-    set handle [open $log_file]
-    foreach line [split [read $handle] "\n"] {
-      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
-    }
-    close $handle
-  }
-  if {$attempt > 10 || $pin_name eq "" || [lsearch -exact $retried_pins $pin_name] >= 0} {
-    eco1_fail "detailed route stopped: $message"
-  }
-  lappend retried_pins $pin_name
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    eco1_fail "detailed route stopped at $pin_name, which is not in the database"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  puts "eco1 route: attempt $attempt stopped at $pin_name, routing [$net getName] again"
-  lappend retried [$net getName]
+# Route a net again from the global route on
+# A held net is released first: its special copy goes and its old wire is
+# dropped, so that the router takes it like a changed net.
+proc route_again {block net} {
+  global held routed_again
   if {[dict exists $held $net]} {
     foreach special [$net getSWires] {
       odb::dbSWire_destroy $special
@@ -205,7 +183,6 @@ for {set attempt 1} {1} {incr attempt} {
     odb::dbWire_destroy [dict get $held $net]
     dict unset held $net
   }
-  global_route -start_incremental
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -218,22 +195,88 @@ for {set attempt 1} {1} {incr attempt} {
     $iterm connect $net
     $owner setDoNotTouch $owner_kept
   }
-  global_route -end_incremental -allow_congestion
   dict set routed_again [$net getName] 1
+}
+
+proc violation_count {file} {
+  set count 0
+  set nets {}
+  if {[file exists $file]} {
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+          if {[regexp {^net:(.+)$} $source -> name]} {
+            lappend nets $name
+          }
+        }
+      }
+    }
+    close $handle
+  }
+  return [list $count [lsort -unique $nets]]
+}
+
+# Route, and route again what the router cannot finish
+# The router can stop with DRT-1231 on a released net beside a new cell,
+# whose old wires then block the pin. A held net can also short a new cell's
+# pin that now lies under its old wire. Either net is released and goes
+# through the incremental global route again.
+set drc_file $::env(REPORTS_DIR)/eco1_route_drc.rpt
+set retried {}
+set retried_pins {}
+for {set attempt 1} {1} {incr attempt} {
+  file delete -force $drc_file
+  if {![catch {detailed_route {*}$route_args} message]} {
+    lassign [violation_count $drc_file] drc_count drc_nets
+    set again {}
+    foreach name $drc_nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [dict exists $held $net]} {
+        lappend again $net
+      }
+    }
+    if {$drc_count == 0 || [llength $again] == 0 || $attempt > 10} {
+      break
+    }
+    puts "eco1 route: attempt $attempt left $drc_count violations, routing [llength $again] held nets again"
+  } else {
+    # The error names the pin in the log alone, so the last one there is taken.
+    set pin_name ""
+    set log_file $::env(ROUTE_LOG)
+    if {[file readable $log_file]} {
+      set handle [open $log_file]
+      foreach line [split [read $handle] "\n"] {
+        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+      }
+      close $handle
+    }
+    if {$attempt > 10 || $pin_name eq "" || [lsearch -exact $retried_pins $pin_name] >= 0} {
+      eco1_fail "detailed route stopped: $message"
+    }
+    lappend retried_pins $pin_name
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      eco1_fail "detailed route stopped at $pin_name, which is not in the database"
+    }
+    set again [list [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]]
+    puts "eco1 route: attempt $attempt stopped at $pin_name, routing [[lindex $again 0] getName] again"
+  }
+  global_route -start_incremental
+  foreach net $again {
+    lappend retried [$net getName]
+    route_again $block $net
+  }
+  global_route -end_incremental -allow_congestion
 }
 release_unchanged $held
 
 # Count what the router left
-set drc_count 0
-if {[file exists $::env(REPORTS_DIR)/eco1_route_drc.rpt]} {
-  set report [open $::env(REPORTS_DIR)/eco1_route_drc.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr drc_count
-    }
-  }
-  close $report
-}
+lassign [violation_count $drc_file] drc_count drc_nets
 puts "eco1 route: $rerouted nets routed again, $drc_count routing violations left"
 if {$drc_count > 0} {
   eco1_fail "detailed route left $drc_count violations"

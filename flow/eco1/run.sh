@@ -147,7 +147,7 @@ stage hold "$results/eco1_5_hold.odb" "$hold_in" "$results/eco1_0_start.spef" "$
 # Incremental global and detailed route, then fill
 stage route "$results/5_route.odb" "$results/eco1_5_hold.odb" "$results/eco1_func.sdc" "$results/eco1_0_start.dump" \
   "$eco/route.tcl" "$eco/common.tcl" -- \
-  env ECO_IN_ODB="$results/eco1_5_hold.odb" ECO_SDC="$results/eco1_func.sdc" START_DUMP="$results/eco1_0_start.dump" \
+  env ECO_ROUTE_MODE=held ECO_IN_ODB="$results/eco1_5_hold.odb" ECO_SDC="$results/eco1_func.sdc" START_DUMP="$results/eco1_0_start.dump" \
   ROUTE_REPORT="$reports/eco1_6_route.rpt" ROUTE_LOG="$PWD/$logs/eco1_6_route.log" \
   make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$flow/config_$variant.mk" WORK_HOME="$PWD/$work" \
   FLOW_VARIANT="$variant" NUM_CORES="$threads" RUN_SCRIPT="$eco/route.tcl" RUN_LOG_NAME_STEM=eco1_6_route run
