@@ -102,12 +102,19 @@ foreach net $changed {
 }
 
 # Hold the unchanged nets in place
-# Each unchanged net is made special for the detailed route, with its wire
-# copied as special wires, which the router keeps as fixed shapes, and its
-# own wire set aside. The wires are put back once the changed nets are
-# routed, so every released wire stays exactly as it was.
+# The router keeps special wires as fixed shapes, so every unchanged wire is
+# copied to one special net, eco1_held, and each unchanged net is set aside
+# for the detailed route: its wire detached and its pins disconnected. The
+# nets and wires are put back once the changed nets are routed, so every
+# released wire stays exactly as it was.
 proc hold_unchanged {block routed_again} {
+  global held_pins
   set held [dict create]
+  set held_pins [dict create]
+  set holder [odb::dbNet_create $block eco1_held]
+  $holder setSpecial
+  $holder setSigType SIGNAL
+  set special [odb::dbSWire_create $holder ROUTED]
   set path_iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -119,7 +126,6 @@ proc hold_unchanged {block routed_again} {
     if {$wire eq "NULL"} {
       continue
     }
-    set special [odb::dbSWire_create $net ROUTED]
     $path_iterator begin $wire
     while {[$path_iterator getNextPath $path]} {
       while {[$path_iterator getNextShape $path_shape]} {
@@ -137,23 +143,33 @@ proc hold_unchanged {block routed_again} {
       }
     }
     $wire detach
-    $net setSpecial
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins $iterm
+      $iterm disconnect
+    }
     $net clearGuides
     dict set held $net $wire
+    dict set held_pins $net $pins
   }
-  puts "eco1 route: [dict size $held] unchanged nets held as special wires"
+  puts "eco1 route: [dict size $held] unchanged nets held as special wires of eco1_held"
   return $held
 }
 
 proc release_unchanged {held} {
+  global held_pins
+  set block [ord::get_db_block]
+  set holder [$block findNet eco1_held]
+  if {$holder ne "NULL"} {
+    odb::dbNet_destroy $holder
+  }
   dict for {net wire} $held {
-    foreach special [$net getSWires] {
-      odb::dbSWire_destroy $special
+    foreach iterm [dict get $held_pins $net] {
+      $iterm connect $net
     }
-    $net clearSpecial
     $wire attach $net
   }
-  puts "eco1 route: [dict size $held] unchanged nets given back their wires"
+  puts "eco1 route: [dict size $held] unchanged nets given back their pins and wires"
 }
 
 set held [dict create]
@@ -171,18 +187,8 @@ if {[dict size $held] > 0} {
 }
 
 # Route a net again from the global route on
-# A held net is released first: its special copy goes and its old wire is
-# dropped, so that the router takes it like a changed net.
 proc route_again {block net} {
-  global held routed_again
-  if {[dict exists $held $net]} {
-    foreach special [$net getSWires] {
-      odb::dbSWire_destroy $special
-    }
-    $net clearSpecial
-    odb::dbWire_destroy [dict get $held $net]
-    dict unset held $net
-  }
+  global routed_again
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -198,26 +204,63 @@ proc route_again {block net} {
   dict set routed_again [$net getName] 1
 }
 
+# Find the held nets whose wires touch a box, in microns
+proc held_nets_at {held layer_name x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin 50
+  set box [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+    [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+  lassign $box bx1 by1 bx2 by2
+  set found {}
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  dict for {net wire} $held {
+    set extent [$wire getBBox]
+    if {$extent eq "NULL" || [$extent xMin] > $bx2 || [$extent xMax] < $bx1 || [$extent yMin] > $by2 || [$extent yMax] < $by1} {
+      continue
+    }
+    $path_iterator begin $wire
+    set hit 0
+    while {!$hit && [$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape xMin] <= $bx2 && [$shape xMax] >= $bx1 && [$shape yMin] <= $by2 && [$shape yMax] >= $by1} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Count the violations of a report, and give the boxes that touch eco1_held
 proc violation_count {file} {
   set count 0
-  set nets {}
+  set boxes {}
   if {[file exists $file]} {
     set handle [open $file]
+    set held_source 0
     foreach line [split [read $handle] "\n"] {
       if {[string match "violation type:*" $line]} {
         incr count
+        set held_source 0
       }
-      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        foreach source $sources {
-          if {[regexp {^net:(.+)$} $source -> name]} {
-            lappend nets $name
-          }
-        }
+      if {[regexp {^\s*srcs:.*net:eco1_held} $line]} {
+        set held_source 1
+      }
+      if {$held_source && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+        lappend boxes [list $layer $x1 $y1 $x2 $y2]
       }
     }
     close $handle
   }
-  return [list $count [lsort -unique $nets]]
+  return [list $count $boxes]
 }
 
 # Route, and route again what the router cannot finish
@@ -231,12 +274,13 @@ set retried_pins {}
 for {set attempt 1} {1} {incr attempt} {
   file delete -force $drc_file
   if {![catch {detailed_route {*}$route_args} message]} {
-    lassign [violation_count $drc_file] drc_count drc_nets
+    lassign [violation_count $drc_file] drc_count drc_boxes
     set again {}
-    foreach name $drc_nets {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [dict exists $held $net]} {
-        lappend again $net
+    foreach box $drc_boxes {
+      foreach net [held_nets_at $held {*}$box] {
+        if {[lsearch -exact $again $net] < 0} {
+          lappend again $net
+        }
       }
     }
     if {$drc_count == 0 || [llength $again] == 0 || $attempt > 10} {
@@ -263,15 +307,33 @@ for {set attempt 1} {1} {incr attempt} {
     if {$inst eq "NULL"} {
       eco1_fail "detailed route stopped at $pin_name, which is not in the database"
     }
-    set again [list [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]]
-    puts "eco1 route: attempt $attempt stopped at $pin_name, routing [[lindex $again 0] getName] again"
+    set mterm [string range $pin_name [expr {$slash + 1}] end]
+    set net [[$inst findITerm $mterm] getNet]
+    if {$net eq "NULL"} {
+      dict for {held_net pins} $held_pins {
+        foreach iterm $pins {
+          if {[$iterm getInst] eq $inst && [[$iterm getMTerm] getName] eq $mterm} {
+            set net $held_net
+          }
+        }
+      }
+    }
+    set again [list $net]
+    puts "eco1 route: attempt $attempt stopped at $pin_name, routing [$net getName] again"
   }
+
+  # Give every held net back, route the chosen ones again, and hold the rest
+  release_unchanged $held
+  set held [dict create]
   global_route -start_incremental
   foreach net $again {
     lappend retried [$net getName]
     route_again $block $net
   }
   global_route -end_incremental -allow_congestion
+  if {[info exists ::env(ECO_ROUTE_MODE)] && $::env(ECO_ROUTE_MODE) eq "held"} {
+    set held [hold_unchanged $block $routed_again]
+  }
 }
 release_unchanged $held
 
