@@ -222,8 +222,8 @@ plan, and the last column names the test, check or run that covers it.
        copy of ``LENGTH`` is on the ingress capture gate, which opens in
        every cycle while capture is armed.
      - bench test ``burst_writes`` (write while idle, then beats with no
-       register traffic), on the RTL and in sign-off's gate-level bench of
-       each ECO netlist, runs r19 and r21
+       register traffic) on the RTL, run r21; sign-off's gate-level bench of
+       each ECO netlist is open until the ECO layouts are routed (run r17)
    * - E-2
      - The copy was loaded at the end of beat 0, so beat 0 was judged by the
        previous burst's value: ``LENGTH`` from 0 to 15 ended the next burst
@@ -245,9 +245,11 @@ plan, and the last column names the test, check or run that covers it.
        under ``except``. The floorplan check compares macros and grid with
        the start database. Release 1.2 needs a full mask set, and its spare
        cells make later changes metal-only.
-     - the ``frozen`` check of each ECO level, and
-       ``scripts/check_floorplan.tcl`` with ``START_ODB`` (faults
-       ``floorplan_macro_moved`` and ``floorplan_grid_changed``), run r19
+     - the ``frozen`` check, passed on the hold stage's database of
+       ``corydon_nle_eco1``, and ``scripts/check_floorplan.tcl`` with
+       ``START_ODB`` (faults ``floorplan_macro_moved`` and
+       ``floorplan_grid_changed``), macros and grid equal on both ECO
+       levels, run r17; the checks on the routed layouts are open
    * - E-4
      - Hold repair judged at 889 ps can spend setup on paths that have
        +6.5 ps at 800 ps and are SLVT already, and a swap after the repair
@@ -256,12 +258,15 @@ plan, and the last column names the test, check or run that covers it.
      - Each grade takes the ECO on its own released layout. In the grade
        the threshold-voltage step runs first and the hold repair last,
        guarded by setup at 800 ps at SS.
-     - the ``slack`` check of ``corydon_nle_1g25_eco1`` at SS and FF in both
-       modes, runs r18 and r19
+     - the order of the grade's ECO stages (no swap needed, then hold
+       repair guarded by setup at 800 ps at SS, +11.5 ps), run r17; the
+       ``slack`` check of ``corydon_nle_1g25_eco1`` is open until its layout
+       is routed
    * - E-5
      - About 500 tied spares in the denominator would let the working cells
        pass 35% SLVT while the figure reads under it.
      - minor
      - The SLVT share counts working standard cells only, without spares,
        tie cells, fill and taps, and reports the spares apart.
-     - ``scripts/slvt_share.tcl`` on each ECO level, runs r17 to r19
+     - ``scripts/slvt_share.tcl`` on the hold stage's database of each ECO
+       level (spares printed apart, 0.36% and 3.20%), run r17

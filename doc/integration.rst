@@ -504,10 +504,12 @@ Release 1.2 adds the ``BURST`` register and raises the ``ID`` version to 2
 their released layouts: ``corydon_nle_eco1`` at 889 ps and
 ``corydon_nle_1g25_eco1`` at 800 ps. The ports, the pin order and shapes,
 the outline, the macros, the supply grid and the scan chains' ends are those
-of releases 1.0 and 1.1, so the LEF of each ECO level equals
-``views/corydon_nle.lef``. The views are in ``views/eco1/`` and
-``views/1g25_eco1/``. The change adds standard cells, so release 1.2 needs a
-full mask set.
+of releases 1.0 and 1.1, and the floorplan check compares each ECO level's
+LEF with ``views/corydon_nle.lef``. The views go in ``views/eco1/`` and
+``views/1g25_eco1/``. Neither ECO layout is routed yet (run r17), so neither
+set of views exists, and the figures of this section come from the placed
+ECO databases. The change adds standard cells, so release 1.2 needs a full
+mask set.
 
 Reset bound
 ~~~~~~~~~~~

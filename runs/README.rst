@@ -227,3 +227,14 @@ images of earlier runs, scaled down with ImageMagick ``convert -resize 300x
      - n/a
      - n/a
      - n/a
+   * - r17
+     - 843f500
+     - release 1.2 ECO of both grades up to the hold stage (+13.0 ps hold
+       at FF, setup +20.2 and +11.5 ps); incremental route not finished in
+       four attempts
+     - +20.2, +11.5
+     - n/a
+     - +13.0
+     - n/a
+     - n/a
+     - n/a
