@@ -103,21 +103,19 @@ foreach net $changed {
 
 # Hold the unchanged nets in place
 # The router keeps special wires as fixed shapes, so every unchanged wire is
-# copied to one special net, eco1_held, and each unchanged net is set aside
-# for the detailed route: its wire detached and its pins disconnected. The
-# nets and wires are put back once the changed nets are routed, so every
-# released wire stays exactly as it was.
+# copied to a special net of its own, eco1_held_N, and each unchanged net is
+# set aside for the detailed route: its wire detached and its pins
+# disconnected. The nets and wires are put back once the changed nets are
+# routed, so every released wire stays exactly as it was.
 proc hold_unchanged {block routed_again} {
-  global held_pins
+  global held_pins held_names
   set held [dict create]
   set held_pins [dict create]
-  set holder [odb::dbNet_create $block eco1_held]
-  $holder setSpecial
-  $holder setSigType SIGNAL
-  set special [odb::dbSWire_create $holder ROUTED]
+  set held_names [dict create]
   set path_iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
+  set index 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $routed_again [$net getName]]} {
       continue
@@ -126,6 +124,10 @@ proc hold_unchanged {block routed_again} {
     if {$wire eq "NULL"} {
       continue
     }
+    set holder [odb::dbNet_create $block eco1_held_$index]
+    incr index
+    $holder setSpecial
+    set special [odb::dbSWire_create $holder ROUTED]
     $path_iterator begin $wire
     while {[$path_iterator getNextPath $path]} {
       while {[$path_iterator getNextShape $path_shape]} {
@@ -151,17 +153,20 @@ proc hold_unchanged {block routed_again} {
     $net clearGuides
     dict set held $net $wire
     dict set held_pins $net $pins
+    dict set held_names [$holder getName] $net
   }
-  puts "eco1 route: [dict size $held] unchanged nets held as special wires of eco1_held"
+  puts "eco1 route: [dict size $held] unchanged nets held as special wires"
   return $held
 }
 
 proc release_unchanged {held} {
-  global held_pins
+  global held_pins held_names
   set block [ord::get_db_block]
-  set holder [$block findNet eco1_held]
-  if {$holder ne "NULL"} {
-    odb::dbNet_destroy $holder
+  if {[info exists held_names]} {
+    dict for {name net} $held_names {
+      odb::dbNet_destroy [$block findNet $name]
+    }
+    set held_names [dict create]
   }
   dict for {net wire} $held {
     foreach iterm [dict get $held_pins $net] {
@@ -204,63 +209,26 @@ proc route_again {block net} {
   dict set routed_again [$net getName] 1
 }
 
-# Find the held nets whose wires touch a box, in microns
-proc held_nets_at {held layer_name x1 y1 x2 y2} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set margin 50
-  set box [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
-    [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
-  lassign $box bx1 by1 bx2 by2
-  set found {}
-  set path_iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  dict for {net wire} $held {
-    set extent [$wire getBBox]
-    if {$extent eq "NULL" || [$extent xMin] > $bx2 || [$extent xMax] < $bx1 || [$extent yMin] > $by2 || [$extent yMax] < $by1} {
-      continue
-    }
-    $path_iterator begin $wire
-    set hit 0
-    while {!$hit && [$path_iterator getNextPath $path]} {
-      while {[$path_iterator getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape xMin] <= $bx2 && [$shape xMax] >= $bx1 && [$shape yMin] <= $by2 && [$shape yMax] >= $by1} {
-          set hit 1
-          break
-        }
-      }
-    }
-    if {$hit} {
-      lappend found $net
-    }
-  }
-  return $found
-}
-
-# Count the violations of a report, and give the boxes that touch eco1_held
+# Count the violations of a report, and give the held nets that they touch
 proc violation_count {file} {
+  global held_names
   set count 0
-  set boxes {}
+  set nets {}
   if {[file exists $file]} {
     set handle [open $file]
-    set held_source 0
     foreach line [split [read $handle] "\n"] {
       if {[string match "violation type:*" $line]} {
         incr count
-        set held_source 0
       }
-      if {[regexp {^\s*srcs:.*net:eco1_held} $line]} {
-        set held_source 1
-      }
-      if {$held_source && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
-        lappend boxes [list $layer $x1 $y1 $x2 $y2]
+      foreach name [regexp -all -inline {eco1_held_[0-9]+} $line] {
+        if {[info exists held_names] && [dict exists $held_names $name]} {
+          lappend nets [dict get $held_names $name]
+        }
       }
     }
     close $handle
   }
-  return [list $count $boxes]
+  return [list $count [lsort -unique $nets]]
 }
 
 # Route, and route again what the router cannot finish
@@ -274,15 +242,7 @@ set retried_pins {}
 for {set attempt 1} {1} {incr attempt} {
   file delete -force $drc_file
   if {![catch {detailed_route {*}$route_args} message]} {
-    lassign [violation_count $drc_file] drc_count drc_boxes
-    set again {}
-    foreach box $drc_boxes {
-      foreach net [held_nets_at $held {*}$box] {
-        if {[lsearch -exact $again $net] < 0} {
-          lappend again $net
-        }
-      }
-    }
+    lassign [violation_count $drc_file] drc_count again
     if {$drc_count == 0 || [llength $again] == 0 || $attempt > 10} {
       break
     }
