@@ -238,3 +238,13 @@ images of earlier runs, scaled down with ImageMagick ``convert -resize 300x
      - n/a
      - n/a
      - n/a
+   * - r18
+     - 504effa
+     - release bars of releases 1.0 and 1.1 on the r16 layouts: SIGNOFF
+       PASS, 31 checks each
+     - +20.2, +6.5
+     - 0
+     - +5.4
+     - n/a
+     - 0
+     - 7,762
