@@ -769,7 +769,10 @@ spare cells that it places let a later change be made in the metal layers
 alone.
 
 ``flow/eco1/run.sh`` runs the stages below and saves a database after each.
-A stage runs again only when the content of one of its inputs changes.
+A stage runs again only when the content of one of its inputs changes. The
+route stage is not finished: the ways of routing the changed nets tried so
+far either route the whole block again or lose released wires (run r17), so
+both ECO layouts stop at the hold stage.
 
 .. list-table::
    :header-rows: 1
