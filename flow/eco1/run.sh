@@ -146,11 +146,9 @@ stage hold "$results/eco1_5_hold.odb" "$hold_in" "$results/eco1_0_start.spef" "$
 
 # Incremental global and detailed route, then fill
 stage route "$results/5_route.odb" "$results/eco1_5_hold.odb" "$results/eco1_func.sdc" "$results/eco1_0_start.dump" \
-  "$eco/route.tcl" "$eco/common.tcl" -- \
-  env ECO_ROUTE_MODE=held ECO_IN_ODB="$results/eco1_5_hold.odb" ECO_SDC="$results/eco1_func.sdc" START_DUMP="$results/eco1_0_start.dump" \
-  ROUTE_REPORT="$reports/eco1_6_route.rpt" ROUTE_LOG="$PWD/$logs/eco1_6_route.log" \
-  make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$flow/config_$variant.mk" WORK_HOME="$PWD/$work" \
-  FLOW_VARIANT="$variant" NUM_CORES="$threads" RUN_SCRIPT="$eco/route.tcl" RUN_LOG_NAME_STEM=eco1_6_route run
+  "$eco/route.sh" "$eco/route_prepare.tcl" "$eco/route_detail.tcl" "$eco/wire_copy.py" "$eco/route_finish.tcl" \
+  "$eco/common.tcl" -- \
+  "$eco/route.sh" "$variant" "$threads"
 
 # Extract the routed wires and time every corner and mode
 stage routed_spef "$results/eco1_6_route.spef" "$results/5_route.odb" "$flow/eco_extract.tcl" "$flow/via_resistance.tcl" -- \

@@ -1,0 +1,136 @@
+# ECO 1 route, step 2: detailed route of the changed nets alone
+
+# Runs under the flow's environment (make ... run) for the platform's LEF
+# files, in a session of its own read from the held DEF of
+# route_prepare.tcl: every released wire there is special wiring, which the
+# router keeps as a fixed shape, and only the nets of the guide file are
+# routed. (Read from the database instead, the router stopped with signal 11
+# in dbITerm::setAccessPoint, run r17.)
+#
+# Writes ECO_DETAIL_ODB when the route is clean. When it is not, it writes
+# ECO_RELEASE_MORE: the held nets that the remaining violations touch, or
+# whose pin the router could not reach (DRT-1231), for route.sh to route
+# again with the changed nets; the file is empty when the violations left
+# are between routed nets alone, which more passes of the router settle.
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join $::env(CORYDON_FLOW) eco1 common.tcl]
+eco1_require ECO_HELD_DEF ECO_HELD_GUIDE ECO_ROUTED_NETS ECO_DETAIL_ODB ECO_RELEASE_MORE ECO_DRC_REPORT \
+  ECO_END_ITER ECO_LAST_TRY ROUTE_LOG
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEF) {
+  read_lef $lef
+}
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(ECO_HELD_DEF)
+source $::env(FASTROUTE_TCL)
+read_guides $::env(ECO_HELD_GUIDE)
+set block [ord::get_db_block]
+
+set routed [dict create]
+set handle [open $::env(ECO_ROUTED_NETS)]
+foreach name [split [read $handle] "\n"] {
+  if {$name ne ""} {
+    dict set routed $name 1
+  }
+}
+close $handle
+
+set route_args [list -output_drc $::env(ECO_DRC_REPORT) -verbose 1 -drc_report_iter_step 5 \
+  -droute_end_iter $::env(ECO_END_ITER)]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+file delete -force $::env(ECO_DRC_REPORT) $::env(ECO_RELEASE_MORE) $::env(ECO_DETAIL_ODB)
+
+# The held nets of a violation report
+# Each violation names its sources as net:NAME; a held net is one not routed
+# here.
+proc held_in_report {file routed} {
+  set count 0
+  set nets [dict create]
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      if {![dict exists $routed $name]} {
+        dict set nets $name 1
+      }
+    }
+  }
+  close $handle
+  return [list $count [dict keys $nets]]
+}
+
+if {[catch {detailed_route {*}$route_args} message]} {
+  # The error names the pin in the log alone, so the last one there is taken.
+  set pin_name ""
+  set handle [open $::env(ROUTE_LOG)]
+  foreach line [split [read $handle] "\n"] {
+    regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+  }
+  close $handle
+  if {$pin_name eq ""} {
+    eco1_fail "detailed route stopped: $message"
+  }
+  set slash [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    # The log may give the name with its brackets escaped or not.
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    eco1_fail "detailed route stopped at $pin_name, which is not in the database"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {$net eq "NULL" || [dict exists $routed [$net getName]]} {
+    eco1_fail "detailed route stopped at $pin_name, a pin of a net that was routed: $message"
+  }
+  set handle [open $::env(ECO_RELEASE_MORE) w]
+  puts $handle [$net getName]
+  close $handle
+  puts "eco1 route: stopped at $pin_name (DRT-1231), net [$net getName] to be routed again"
+  exit 0
+}
+
+if {![file exists $::env(ECO_DRC_REPORT)]} {
+  eco1_fail "the router wrote no violation report $::env(ECO_DRC_REPORT)"
+}
+lassign [held_in_report $::env(ECO_DRC_REPORT) $routed] count held
+if {$count > 0} {
+  if {[llength $held] == 0} {
+    # Only routed nets are left: route.sh gives the router more passes.
+    if {$::env(ECO_LAST_TRY)} {
+      eco1_fail "$count routing violations left after $::env(ECO_END_ITER) passes, none of them on a held net"
+    }
+    set handle [open $::env(ECO_RELEASE_MORE) w]
+    close $handle
+    puts "eco1 route: $count routing violations left, none on a held net"
+    exit 0
+  }
+  set handle [open $::env(ECO_RELEASE_MORE) w]
+  puts $handle [join [lsort $held] "\n"]
+  close $handle
+  puts "eco1 route: $count routing violations left, [llength $held] held nets to be routed again"
+  exit 0
+}
+
+# Every net to route must have a wire now
+set unrouted 0
+dict for {name -} $routed {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+    puts "eco1 route: net $name has no wire"
+  }
+}
+if {$unrouted > 0} {
+  eco1_fail "$unrouted nets left without a wire"
+}
+puts "eco1 route: [dict size $routed] nets routed, 0 routing violations"
+write_db $::env(ECO_DETAIL_ODB)

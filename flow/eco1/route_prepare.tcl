@@ -1,0 +1,271 @@
+# ECO 1 route, step 1: incremental global route and the held layout
+
+# Runs under the flow's environment (make ... run), so that the platform's
+# layers and rules are those of the release.
+#
+# Writes three files:
+# - ECO_GRT_ODB: the hold stage's database with the wires of the nets to
+#   route taken off and their global route done again; every other wire is
+#   the released one, untouched.
+# - ECO_HELD_DEF and ECO_HELD_GUIDE: a copy for the detailed route in a
+#   session of its own, in which every other signal net is special and keeps
+#   its wire as special wiring, so that the router routes only the nets
+#   given and treats every released wire as a fixed shape.
+# ECO_ROUTED_NETS lists the nets to route, one a line.
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join $::env(CORYDON_FLOW) eco1 common.tcl]
+eco1_require ECO_IN_ODB ECO_SDC START_DUMP ECO_RELEASE ECO_GRT_ODB ECO_HELD_DEF ECO_HELD_GUIDE ECO_ROUTED_NETS \
+  ROUTE_REPORT
+set ::clock_tree_built 1
+load_design [file tail $::env(ECO_IN_ODB)] [file tail $::env(ECO_SDC)]
+set block [ord::get_db_block]
+
+# Read the connections of every net and the cells at the start
+set start [dict create]
+set start_insts [dict create]
+set handle [open $::env(START_DUMP)]
+while {[gets $handle line] >= 0} {
+  if {[lindex $line 0] ne "inst"} {
+    continue
+  }
+  set name [lindex $line 1]
+  dict set start_insts $name [list [lindex $line 2] [lindex $line 3] [lindex $line 4]]
+  foreach {pin net} [lindex $line 6] {
+    dict lappend start $net "$name/$pin"
+  }
+}
+close $handle
+
+# Nets whose pins changed, and the new, moved or resized cells
+set route_names [dict create]
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set name [$net getName]
+  if {![dict exists $start $name] || [lsort [dict get $start $name]] ne [lsort $pins]} {
+    dict set route_names $name changed
+    incr changed
+  }
+}
+set new_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_insts $name]} {
+    lappend new_insts $inst
+    continue
+  }
+  lassign [dict get $start_insts $name] master x y
+  lassign [$inst getLocation] now_x now_y
+  if {$master ne [[$inst getMaster] getName] || $x != $now_x || $y != $now_y} {
+    lappend new_insts $inst
+  }
+}
+
+# Released nets that an earlier detailed route of this stage could not keep
+# (see route.sh): each is routed again with the changed nets.
+set released 0
+set handle [open $::env(ECO_RELEASE)]
+foreach name [split [read $handle] "\n"] {
+  if {$name eq "" || [dict exists $route_names $name]} {
+    continue
+  }
+  if {[$block findNet $name] eq "NULL"} {
+    eco1_fail "net $name of $::env(ECO_RELEASE) is not in the database"
+  }
+  dict set route_names $name released
+  incr released
+}
+close $handle
+puts "eco1 route: $changed nets with changed pins, $released released nets routed again,\
+  [llength $new_insts] new, moved or resized cells"
+
+# Incremental global route of those nets
+# The global router sees only what changes inside its incremental window,
+# so each net is connected again and each new cell placed again there,
+# after the net's old wires are taken off.
+global_route -start_incremental
+foreach inst $new_insts {
+  $inst setLocation {*}[$inst getLocation]
+}
+dict for {name kind} $route_names {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  # The spares and their tie nets are dont_touch, so the mark is lifted
+  # while a pin is connected again and then put back.
+  set net_kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set inst_kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $inst_kept
+  }
+  $net setDoNotTouch $net_kept
+}
+global_route -end_incremental -allow_congestion
+orfs_write_db $::env(ECO_GRT_ODB)
+
+set handle [open $::env(ECO_ROUTED_NETS) w]
+foreach name [lsort [dict keys $route_names]] {
+  puts $handle $name
+}
+close $handle
+
+# Guides of the nets to route
+# The incremental global route keeps its routes in the router; they are
+# written for every net, and the nets to route are taken from there.
+set all_guides $::env(ECO_HELD_GUIDE).all
+write_guides $all_guides
+set handle [open $all_guides]
+set out [open $::env(ECO_HELD_GUIDE) w]
+set guides 0
+set keep 0
+set with_guide [dict create]
+while {[gets $handle line] >= 0} {
+  if {$line eq "("} {
+    if {$keep} {
+      puts $out $line
+    }
+    continue
+  }
+  if {$line eq ")"} {
+    if {$keep} {
+      puts $out $line
+    }
+    set keep 0
+    continue
+  }
+  if {[llength $line] == 1} {
+    set keep [dict exists $route_names $line]
+    if {$keep} {
+      puts $out $line
+      dict set with_guide $line 1
+      incr guides
+    }
+    continue
+  }
+  if {$keep} {
+    puts $out $line
+  }
+}
+close $handle
+close $out
+file delete $all_guides
+
+# Nets whose pins all lie in one global-route cell get no route from the
+# incremental global route; each gets the cells around its pins on the
+# first three layers as its guide, as the global route gives such nets.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+proc cell_span {lines low high} {
+  set from [lindex $lines 0]
+  set to [lindex $lines end]
+  foreach line $lines {
+    if {$line <= $low} {
+      set from $line
+    }
+    if {$line >= $high} {
+      set to $line
+      break
+    }
+  }
+  return [list $from $to]
+}
+set local_nets 0
+set out [open $::env(ECO_HELD_GUIDE) a]
+foreach name [lsort [dict keys $route_names]] {
+  if {[dict exists $with_guide $name]} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    # A net of a single pin, such as a spare's unused output, has no route.
+    continue
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    eco1_fail "net $name has a port and no global route"
+  }
+  set x_min {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if {$x_min eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
+    } else {
+      set x_min [expr {min($x_min, [$box xMin])}]
+      set y_min [expr {min($y_min, [$box yMin])}]
+      set x_max [expr {max($x_max, [$box xMax])}]
+      set y_max [expr {max($y_max, [$box yMax])}]
+    }
+  }
+  lassign [cell_span $grid_x $x_min $x_max] x_min x_max
+  lassign [cell_span $grid_y $y_min $y_max] y_min y_max
+  puts $out "$name\n("
+  foreach layer {M1 M2 M3} {
+    puts $out "$x_min $y_min $x_max $y_max $layer"
+  }
+  puts $out ")"
+  incr local_nets
+}
+close $out
+puts "eco1 route: $guides nets with a global route, $local_nets nets within the cells of their pins"
+
+# Every other signal net is held: made special, with its wire copied as
+# special wiring, so that the router keeps it as a fixed shape.
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set held 0
+set held_shapes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $route_names [$net getName]]} {
+    continue
+  }
+  $net clearGuides
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $net setSpecial
+  set special [odb::dbSWire_create $net ROUTED]
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $special $via $x $y NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr held_shapes
+    }
+  }
+  odb::dbWire_destroy $wire
+  incr held
+}
+puts "eco1 route: [dict size $route_names] nets to route, $held nets held with $held_shapes shapes"
+write_def $::env(ECO_HELD_DEF)
+
+set handle [open $::env(ROUTE_REPORT) w]
+puts $handle "nets with changed pins: $changed"
+puts $handle "released nets routed again: $released"
+puts $handle "new, moved or resized cells: [llength $new_insts]"
+puts $handle "nets given the cells of their pins as guide: $local_nets"
+puts $handle "nets held: $held"
+close $handle
