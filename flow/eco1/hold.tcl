@@ -16,6 +16,8 @@ set guard [expr {[info exists ::env(SETUP_GUARD_PS)] ? $::env(SETUP_GUARD_PS) : 
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set pre_sdc [expr {[info exists ::env(PRE_SDC)] ? $::env(PRE_SDC) : ""}]
 set delay_master BUFx2_ASAP7_75t_L
+# Names of the delay cells and their nets; a second repair takes its own
+set prefix [expr {[info exists ::env(HOLD_NAME)] ? $::env(HOLD_NAME) : "eco1_hold"}]
 file mkdir $::env(WORK)
 
 eco1_read_libraries fast
@@ -132,8 +134,8 @@ for {set round 1} {$round <= 4} {incr round} {
   set master [[ord::get_db] findMaster $delay_master]
   set placed {}
   dict for {name info} $chosen {
-    set cell [odb::dbInst_create $block $master eco1_hold_$inserted]
-    set branch [odb::dbNet_create $block eco1_hold_net_$inserted]
+    set cell [odb::dbInst_create $block $master ${prefix}_$inserted]
+    set branch [odb::dbNet_create $block ${prefix}_net_$inserted]
     set sta_pin [get_pins -quiet $name]
     if {$sta_pin ne ""} {
       set iterm [sta::sta_to_db_pin $sta_pin]

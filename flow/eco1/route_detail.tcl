@@ -46,9 +46,10 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
 file delete -force $::env(ECO_DRC_REPORT) $::env(ECO_RELEASE_MORE) $::env(ECO_DETAIL_ODB)
 
 # The held nets of a violation report
-# Each violation names its sources as net:NAME; a held net is one not routed
-# here.
+# Each violation names its sources as net:NAME; a held net is a signal net
+# not routed here.
 proc held_in_report {file routed} {
+  set block [ord::get_db_block]
   set count 0
   set nets [dict create]
   set handle [open $file]
@@ -57,7 +58,10 @@ proc held_in_report {file routed} {
       incr count
     }
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      if {![dict exists $routed $name]} {
+      # The supply nets are no held nets: a violation with them alone is
+      # left to more passes.
+      set net [$block findNet $name]
+      if {![dict exists $routed $name] && $net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set nets $name 1
       }
     }

@@ -5,7 +5,7 @@
 # copied from the detailed route.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(CORYDON_FLOW) eco1 common.tcl]
-eco1_require ECO_SPLICED_ODB ECO_SDC ROUTE_REPORT
+eco1_require ECO_SPLICED_ODB ECO_SDC ROUTE_REPORT ECO_OUT_ODB
 set ::clock_tree_built 1
 load_design [file tail $::env(ECO_SPLICED_ODB)] [file tail $::env(ECO_SDC)]
 set block [ord::get_db_block]
@@ -35,6 +35,6 @@ global_connect
 set handle [open $::env(ROUTE_REPORT) a]
 puts $handle "signal nets with a wire: $nets of $nets"
 close $handle
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-puts "eco1 route: wrote $::env(RESULTS_DIR)/5_route.odb"
+orfs_write_db $::env(ECO_OUT_ODB)
+orfs_write_sdc [file rootname $::env(ECO_OUT_ODB)].sdc
+puts "eco1 route: wrote $::env(ECO_OUT_ODB)"

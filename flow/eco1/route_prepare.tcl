@@ -1,11 +1,11 @@
-# ECO 1 route, step 1: incremental global route and the held layout
+# ECO 1 route, step 1: global route and the held layout
 
 # Runs under the flow's environment (make ... run), so that the platform's
 # layers and rules are those of the release.
 #
 # Writes three files:
-# - ECO_GRT_ODB: the hold stage's database with the wires of the nets to
-#   route taken off and their global route done again; every other wire is
+# - ECO_GRT_ODB: the input database with the wires of the nets to route
+#   taken off and the block routed globally again; every other wire is
 #   the released one, untouched.
 # - ECO_HELD_DEF and ECO_HELD_GUIDE: a copy for the detailed route in a
 #   session of its own, in which every other signal net is special and keeps
@@ -67,6 +67,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The nets of a new, moved or resized cell are routed again too, since its
+# pins are not where the old wires end.
+set cell_nets 0
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $route_names [$net getName]]} {
+      continue
+    }
+    dict set route_names [$net getName] cell
+    incr cell_nets
+  }
+}
+
 # Released nets that an earlier detailed route of this stage could not keep
 # (see route.sh): each is routed again with the changed nets.
 set released 0
@@ -82,38 +96,22 @@ foreach name [split [read $handle] "\n"] {
   incr released
 }
 close $handle
-puts "eco1 route: $changed nets with changed pins, $released released nets routed again,\
-  [llength $new_insts] new, moved or resized cells"
+puts "eco1 route: $changed nets with changed pins, $cell_nets more nets of new, moved or resized cells,\
+  $released released nets routed again, [llength $new_insts] new, moved or resized cells"
 
-# Incremental global route of those nets
-# The global router sees only what changes inside its incremental window,
-# so each net is connected again and each new cell placed again there,
-# after the net's old wires are taken off.
-global_route -start_incremental
-foreach inst $new_insts {
-  $inst setLocation {*}[$inst getLocation]
-}
+# Global route
+# The wires of the nets to route are taken off, and the whole block is
+# routed globally, so that every net to route gets a guide that counts
+# the held wires' demand. (The incremental global route gave none to nets
+# whose pins changed in an earlier session, run r22.)
 dict for {name kind} $route_names {
   set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  # The spares and their tie nets are dont_touch, so the mark is lifted
-  # while a pin is connected again and then put back.
-  set net_kept [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set inst_kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch $inst_kept
-  }
-  $net setDoNotTouch $net_kept
 }
-global_route -end_incremental -allow_congestion
+global_route -allow_congestion
 orfs_write_db $::env(ECO_GRT_ODB)
 
 set handle [open $::env(ECO_ROUTED_NETS) w]
@@ -122,9 +120,7 @@ foreach name [lsort [dict keys $route_names]] {
 }
 close $handle
 
-# Guides of the nets to route
-# The incremental global route keeps its routes in the router; they are
-# written for every net, and the nets to route are taken from there.
+# Guides of the nets to route, taken from the router's guides of every net
 set all_guides $::env(ECO_HELD_GUIDE).all
 write_guides $all_guides
 set handle [open $all_guides]
@@ -163,63 +159,16 @@ close $handle
 close $out
 file delete $all_guides
 
-# Nets whose pins all lie in one global-route cell get no route from the
-# incremental global route; each gets the cells around its pins on the
-# first three layers as its guide, as the global route gives such nets.
-set grid [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-proc cell_span {lines low high} {
-  set from [lindex $lines 0]
-  set to [lindex $lines end]
-  foreach line $lines {
-    if {$line <= $low} {
-      set from $line
-    }
-    if {$line >= $high} {
-      set to $line
-      break
-    }
-  }
-  return [list $from $to]
-}
-set local_nets 0
-set out [open $::env(ECO_HELD_GUIDE) a]
-foreach name [lsort [dict keys $route_names]] {
-  if {[dict exists $with_guide $name]} {
-    continue
-  }
-  set net [$block findNet $name]
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+dict for {name kind} $route_names {
+  if {![dict exists $with_guide $name]} {
+    set net [$block findNet $name]
     # A net of a single pin, such as a spare's unused output, has no route.
-    continue
-  }
-  if {[llength [$net getBTerms]] > 0} {
-    eco1_fail "net $name has a port and no global route"
-  }
-  set x_min {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    if {$x_min eq ""} {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
-    } else {
-      set x_min [expr {min($x_min, [$box xMin])}]
-      set y_min [expr {min($y_min, [$box yMin])}]
-      set x_max [expr {max($x_max, [$box xMax])}]
-      set y_max [expr {max($y_max, [$box yMax])}]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      eco1_fail "net $name has [llength [$net getITerms]] pins and no global route"
     }
   }
-  lassign [cell_span $grid_x $x_min $x_max] x_min x_max
-  lassign [cell_span $grid_y $y_min $y_max] y_min y_max
-  puts $out "$name\n("
-  foreach layer {M1 M2 M3} {
-    puts $out "$x_min $y_min $x_max $y_max $layer"
-  }
-  puts $out ")"
-  incr local_nets
 }
-close $out
-puts "eco1 route: $guides nets with a global route, $local_nets nets within the cells of their pins"
+puts "eco1 route: $guides nets with a global route"
 
 # Every other signal net is held: made special, with its wire copied as
 # special wiring, so that the router keeps it as a fixed shape.
@@ -264,8 +213,8 @@ write_def $::env(ECO_HELD_DEF)
 
 set handle [open $::env(ROUTE_REPORT) w]
 puts $handle "nets with changed pins: $changed"
+puts $handle "other nets of new, moved or resized cells: $cell_nets"
 puts $handle "released nets routed again: $released"
 puts $handle "new, moved or resized cells: [llength $new_insts]"
-puts $handle "nets given the cells of their pins as guide: $local_nets"
 puts $handle "nets held: $held"
 close $handle

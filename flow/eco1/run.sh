@@ -145,22 +145,50 @@ stage hold "$results/eco1_5_hold.odb" "$hold_in" "$results/eco1_0_start.spef" "$
   openroad -exit -no_init "$eco/hold.tcl"
 
 # Incremental global and detailed route, then fill
-stage route "$results/5_route.odb" "$results/eco1_5_hold.odb" "$results/eco1_func.sdc" "$results/eco1_0_start.dump" \
+stage route "$results/eco1_6_route.odb" "$results/eco1_5_hold.odb" "$results/eco1_func.sdc" "$results/eco1_0_start.dump" \
   "$eco/route.sh" "$eco/route_prepare.tcl" "$eco/route_detail.tcl" "$eco/wire_copy.py" "$eco/route_finish.tcl" \
   "$eco/common.tcl" -- \
-  "$eco/route.sh" "$variant" "$threads"
+  "$eco/route.sh" "$variant" "$threads" "$results/eco1_5_hold.odb" "$results/eco1_0_start.dump" eco1_6 \
+  "$results/eco1_6_route.odb"
+
+# Repair on the routed wires
+# The copied cones and the delay cells were placed and sized without wires;
+# with the route's extracted wires, setup is repaired on the new cells alone
+# and hold again on the short branch, and the nets that change are routed
+# again with every other wire held.
+stage route_dump "$results/eco1_6_route.dump" "$results/eco1_6_route.odb" "$eco/dump.tcl" -- \
+  env ODB="$results/eco1_6_route.odb" DUMP="$results/eco1_6_route.dump" openroad -exit -no_init "$eco/dump.tcl"
+stage route_spef "$results/eco1_6_route.spef" "$results/eco1_6_route.odb" "$flow/eco_extract.tcl" "$flow/via_resistance.tcl" -- \
+  env ECO_ODB="$results/eco1_6_route.odb" ECO_SPEF="$results/eco1_6_route.spef" CORYDON_FLOW="$flow" \
+  RCX_RULES="$FLOW_HOME/platforms/asap7/rcx_patterns.rules" openroad -exit -no_init -threads "$threads" "$flow/eco_extract.tcl"
+stage setup "$results/eco1_7_setup.odb" "$results/eco1_6_route.odb" "$results/eco1_6_route.spef" "$results/eco1_0_start.dump" \
+  "$results/eco1_func.sdc" "$eco/setup.tcl" "$eco/common.tcl" -- \
+  env IN_ODB="$results/eco1_6_route.odb" OUT_ODB="$results/eco1_7_setup.odb" SPEF="$results/eco1_6_route.spef" \
+  START_DUMP="$results/eco1_0_start.dump" PRE_SDC="$pre_sdc" REPORT="$reports/eco1_7_setup.rpt" \
+  DONT_USE="$(sed -n 's/^FLOW_DONT_USE := //p' "$flow/flow.mk")" \
+  openroad -exit -no_init -threads "$threads" "$eco/setup.tcl"
+stage hold_routed "$results/eco1_7_hold.odb" "$results/eco1_7_setup.odb" "$results/eco1_6_route.spef" "$results/eco1_func.sdc" \
+  "$eco/hold.tcl" "$eco/session.tcl" "$eco/common.tcl" constraints/corydon_nle_shift.sdc -- \
+  env IN_ODB="$results/eco1_7_setup.odb" OUT_ODB="$results/eco1_7_hold.odb" SPEF="$results/eco1_6_route.spef" \
+  WORK="$work/hold_routed" REPORT="$reports/eco1_7_hold.rpt" PRE_SDC="$pre_sdc" THREADS="$threads" \
+  HOLD_NAME=eco1_hold2 openroad -exit -no_init "$eco/hold.tcl"
+stage route_again "$results/5_route.odb" "$results/eco1_7_hold.odb" "$results/eco1_6_route.dump" "$results/eco1_func.sdc" \
+  "$eco/route.sh" "$eco/route_prepare.tcl" "$eco/route_detail.tcl" "$eco/wire_copy.py" "$eco/route_finish.tcl" \
+  "$eco/common.tcl" -- \
+  "$eco/route.sh" "$variant" "$threads" "$results/eco1_7_hold.odb" "$results/eco1_6_route.dump" eco1_8 \
+  "$results/5_route.odb"
 
 # Extract the routed wires and time every corner and mode
-stage routed_spef "$results/eco1_6_route.spef" "$results/5_route.odb" "$flow/eco_extract.tcl" "$flow/via_resistance.tcl" -- \
-  env ECO_ODB="$results/5_route.odb" ECO_SPEF="$results/eco1_6_route.spef" CORYDON_FLOW="$flow" \
+stage routed_spef "$results/eco1_8_route.spef" "$results/5_route.odb" "$flow/eco_extract.tcl" "$flow/via_resistance.tcl" -- \
+  env ECO_ODB="$results/5_route.odb" ECO_SPEF="$results/eco1_8_route.spef" CORYDON_FLOW="$flow" \
   RCX_RULES="$FLOW_HOME/platforms/asap7/rcx_patterns.rules" openroad -exit -no_init -threads "$threads" "$flow/eco_extract.tcl"
 for corner in slow fast; do
   for mode in func shift; do
-    stage "timing_${corner}_$mode" "$reports/eco1_7_${corner}_$mode.txt" "$results/5_route.odb" "$results/eco1_6_route.spef" \
+    stage "timing_${corner}_$mode" "$reports/eco1_9_${corner}_$mode.txt" "$results/5_route.odb" "$results/eco1_8_route.spef" \
       "$results/eco1_func.sdc" "$eco/session.tcl" constraints/corydon_nle_shift.sdc -- \
-      env ODB="$results/5_route.odb" SPEF="$results/eco1_6_route.spef" PRE_SDC="$pre_sdc" CORNER=$corner MODE=$mode \
-      ACTION=report OUT="$reports/eco1_7_${corner}_$mode.txt" openroad -exit -no_init -threads "$threads" "$eco/session.tcl"
+      env ODB="$results/5_route.odb" SPEF="$results/eco1_8_route.spef" PRE_SDC="$pre_sdc" CORNER=$corner MODE=$mode \
+      ACTION=report OUT="$reports/eco1_9_${corner}_$mode.txt" openroad -exit -no_init -threads "$threads" "$eco/session.tcl"
   done
 done
 echo "eco1: routed $variant:"
-cat "$reports"/eco1_7_*.txt
+cat "$reports"/eco1_9_*.txt
