@@ -238,6 +238,17 @@ images of earlier runs, scaled down with ImageMagick ``convert -resize 300x
      - n/a
      - n/a
      - n/a
+   * - r22
+     - a061d90
+     - release 1.2 ECO of both grades routed with every released wire held,
+       repaired on the routed wires and routed again; flow timing, not
+       sign-off (sign-off runs not finished)
+     - +12.6, +11.5
+     - 0
+     - +11.6
+     - n/a
+     - n/a
+     - n/a
    * - r18
      - 504effa
      - release bars of releases 1.0 and 1.1 on the r16 layouts: SIGNOFF
