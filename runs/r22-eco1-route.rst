@@ -71,7 +71,7 @@ is routed globally; only the listed nets are detailed-routed.
      - +11.6 and +11.6 ps
    * - views compared with flat timing
      - 1,058 arcs, largest difference 0.098 ps, 0 misses
-     - not run
+     - 1,058 arcs, largest difference 0.094 ps, 0 misses
 
 The first route's setup miss came from the copied cones: synthesis gives
 them unsized, and about 120 released nets (the core reset among them, with
