@@ -82,10 +82,32 @@ cell, new register and spare dont_touch, and then repairs hold on the
 routed wires, whose clock leaf nets the first route had changed (hold at FF
 had fallen from +13.0 to +6.8 ps).
 
+Sign-off of corydon_nle_eco1 (``signoff run --record``, not signed off)
+----------------------------------------------------------------------
+
+The one sign-off run that finished, on the routed ``corydon_nle_eco1``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL corydon_nle_eco1 (not signed off): 24 passed; failed: gatesim, equiv, rtl, routing, drc, lvs, electrical
+
+- routing and lvs: 147 M2 shorts and 56 to 61 net shorts, most between the
+  spares' tie nets (``spare_*_low``) or spare flip-flops and other nets,
+  and about 200 corner-spacing and end-of-line misses between routed and
+  held wires: the router, with the held wires as special wiring, did not
+  apply every spacing rule to them, and its own count of 0 violations does
+  not hold at sign-off. drc finds the same corner spacing (M2.S.6, M3.S.6).
+- equiv, gatesim and rtl: six registers' next states differ from the
+  synthesized netlist, and ``BURST`` reads 0 after reset where 255 is due.
+  The functional patch was equal at all sinks before the route (r17), so a
+  later stage changed the logic; not yet traced.
+- electrical: the ``SE`` pins of the eight ``length_copy`` flops exceed the
+  slew limit by 11 ps.
+
 Not done in this run
 --------------------
 
-``signoff run --record`` and ``--release`` of both ECO levels, the project
+the sign-off run of ``corydon_nle_1g25_eco1``, ``--release`` of both ECO levels, the project
 scripts on the routed layouts, the history-file reports, the DRC windows by
 seed and the whole-die stand-in, and the clean-checkout ``make signoff``.
 The figures above are the flow's own timing sessions, not sign-off's.
