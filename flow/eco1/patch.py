@@ -6,8 +6,14 @@
 # an OpenROAD script that copies the changed sinks' fan-in cones into the
 # database. Nets are compared by simulation on random values of the cone
 # leaves (flip-flop outputs, macro outputs and input ports), which match by
-# register name. A cone is copied only down to the first net whose function
-# the database already has, so the patch holds only what the RTL change adds.
+# register name, and every pair that simulation finds equal is then proved
+# equal by ABC's SAT sweeping (fraig) on a miter of both cones. Random
+# values alone missed nets that differ only at one address of the register
+# map (run r22: six registers of the patched database differed from the
+# netlist). A sink not proved equal counts as changed, and a database net
+# not proved equal to a netlist net is not used for it. A cone is copied
+# only down to the first net whose function the database already has, so
+# the patch holds only what the RTL change adds.
 #
 # usage: patch.py --lib DIR --netlist 1_2_yosys.v --dump start.dump
 #                 --tcl patch.tcl --report patch.rpt
@@ -15,9 +21,12 @@
 import argparse
 import glob
 import gzip
+import os
 import random
 import re
+import subprocess
 import sys
+import tempfile
 
 WIDTH = 8192
 MASK = (1 << WIDTH) - 1
@@ -443,6 +452,146 @@ class Design:
         return result
 
 
+# Prove pairs of nets equal: each pair is (database net, netlist net). The
+# cones of both are written as one BLIF with shared leaves and an output
+# per pair that is the XOR of the two; ABC sweeps it, and a pair is proved
+# when its output becomes the constant 0. Returns the indices not proved.
+class Prover:
+    def __init__(self, database, design, abc):
+        self.database = database
+        self.design = design
+        self.abc = abc
+
+    def leaf_key(self, view, net):
+        if net in view.input_ports:
+            return "P:" + view.input_ports[net]
+        if net not in view.driver:
+            return "U:" + net
+        cell, pin = view.driver[net]
+        master = view.cells[cell][0]
+        kind = view.kind(master)
+        if kind == "sequential":
+            return "S:%s:%s" % (normalize(cell), pin)
+        if kind == "macro":
+            return "M:%s:%s" % (normalize(cell), pin)
+        return None
+
+    def unproved(self, pairs):
+        if not pairs:
+            return []
+        lines = []
+        leaves = {}
+        symbols = {}
+        counter = [0]
+
+        def fresh():
+            counter[0] += 1
+            return "n%d" % counter[0]
+
+        def leaf(key):
+            if key not in leaves:
+                leaves[key] = "l%d" % len(leaves)
+            return leaves[key]
+
+        def tree_symbol(tree, inputs):
+            kind = tree[0]
+            if kind == "pin":
+                return inputs[tree[1]]
+            if kind == "const":
+                return "c1" if tree[1] else "c0"
+            if kind == "not":
+                inner = tree_symbol(tree[1], inputs)
+                out = fresh()
+                lines.append(".names %s %s\n0 1" % (inner, out))
+                return out
+            left = tree_symbol(tree[1], inputs)
+            right = tree_symbol(tree[2], inputs)
+            out = fresh()
+            if kind == "and":
+                lines.append(".names %s %s %s\n11 1" % (left, right, out))
+            elif kind == "or":
+                lines.append(".names %s %s %s\n1- 1\n-1 1" % (left, right, out))
+            else:
+                lines.append(".names %s %s %s\n10 1\n01 1" % (left, right, out))
+            return out
+
+        def symbol(view, tag, net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if (tag, current) in symbols:
+                    stack.pop()
+                    continue
+                if current in ("1'b0", "1'b1"):
+                    symbols[(tag, current)] = "c1" if current == "1'b1" else "c0"
+                    stack.pop()
+                    continue
+                key = self.leaf_key(view, current)
+                if key is not None:
+                    symbols[(tag, current)] = leaf(key)
+                    stack.pop()
+                    continue
+                cell, pin = view.driver[current]
+                master, pins = view.cells[cell]
+                names = [name for name in view.input_pins(master) if name in pins]
+                missing = [pins[name] for name in names if (tag, pins[name]) not in symbols]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                inputs = {name: symbols[(tag, pins[name])] for name in names}
+                symbols[(tag, current)] = tree_symbol(view.function_tree(master, pin), inputs)
+                stack.pop()
+            return symbols[(tag, net)]
+
+        outputs = []
+        for index, (db_net, new_net) in enumerate(pairs):
+            left = symbol(self.database, "a", db_net)
+            right = symbol(self.design, "b", new_net)
+            out = "o%d" % index
+            lines.append(".names %s %s %s\n10 1\n01 1" % (left, right, out))
+            outputs.append(out)
+        with tempfile.TemporaryDirectory() as work:
+            miter = os.path.join(work, "miter.blif")
+            swept = os.path.join(work, "swept.blif")
+            with open(miter, "w") as handle:
+                handle.write(".model miter\n")
+                handle.write(".inputs %s\n" % " ".join(sorted(leaves.values()) or ["l_none"]))
+                handle.write(".outputs %s\n" % " ".join(outputs))
+                handle.write(".names c0\n.names c1\n1\n")
+                handle.write("\n".join(lines))
+                handle.write("\n.end\n")
+            command = "read_blif %s; strash; fraig -C 100000; write_blif %s" % (miter, swept)
+            result = subprocess.run([self.abc, "-c", command], capture_output=True, text=True)
+            if result.returncode != 0 or not os.path.exists(swept):
+                fail("ABC did not sweep the miter: %s" % (result.stdout[-2000:] + result.stderr[-2000:]))
+            proved = self.constant_zero(swept)
+        missing = [out for out in outputs if out not in proved[1]]
+        if missing:
+            fail("ABC's swept miter lacks outputs %s" % ", ".join(missing[:5]))
+        return [index for index, out in enumerate(outputs) if out not in proved[0]]
+
+    # Outputs of a BLIF that are the constant 0, and every output it drives
+    @staticmethod
+    def constant_zero(path):
+        zero = set()
+        seen = set()
+        with open(path) as handle:
+            text = handle.read().replace("\\\n", " ")
+        blocks = re.split(r"\n(?=\.)", text)
+        for block in blocks:
+            rows = block.strip("\n").split("\n")
+            words = rows[0].split()
+            if not words or words[0] != ".names":
+                continue
+            signals = words[1:]
+            output = signals[-1]
+            seen.add(output)
+            cubes = [row.strip() for row in rows[1:] if row.strip()]
+            if len(signals) == 1 and all(cube == "0" for cube in cubes):
+                zero.add(output)
+        return zero, seen
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lib", required=True)
@@ -452,6 +601,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--expect-equal", action="store_true",
                         help="fail unless the database already has the netlist's function")
+    parser.add_argument("--abc", default="yosys-abc", help="the ABC program, for the proofs")
     arguments = parser.parse_args()
 
     print("eco1 patch: reading Liberty functions")
@@ -506,12 +656,33 @@ def main():
     new_sinks = design.sinks()
     changed = []
     added = []
+    equal = []
     for key, (cell, pin, net) in sorted(new_sinks.items()):
         if key not in old_sinks:
             added.append(key)
         elif design.value(net) != database.value(old_sinks[key][2]):
             changed.append(key)
-    removed = sorted(key for key in old_sinks if key not in new_sinks)
+        else:
+            equal.append(key)
+    # Sinks that simulation finds equal are proved equal, or count as changed
+    import shutil
+    abc = shutil.which(arguments.abc)
+    if abc is None:
+        fail("no ABC program %s for the proofs" % arguments.abc)
+    prover = Prover(database, design, abc)
+    print("eco1 patch: proving %d sinks equal that simulation finds equal" % len(equal))
+    unproved = [equal[index] for index in
+                prover.unproved([(old_sinks[key][2], new_sinks[key][2]) for key in equal])]
+    print("eco1 patch: %d of them not proved equal, counted as changed%s"
+          % (len(unproved), (": " + ", ".join(unproved[:10])) if unproved else ""))
+    changed = sorted(changed + unproved)
+    # Spare cells (flow/eco1/spares.tcl) have tied inputs and no load; they
+    # are not in the netlist and are counted apart, never compared
+    spares = sorted(key for key in old_sinks if key not in new_sinks
+                    and old_sinks[key][0] is not None and old_sinks[key][0].startswith("spare_"))
+    if spares:
+        print("eco1 patch: %d spare sinks not compared" % len(spares))
+    removed = sorted(key for key in old_sinks if key not in new_sinks and key not in spares)
     if removed:
         fail("sinks of the database missing from the netlist: " + ", ".join(removed[:10]))
     for key in added:
@@ -522,8 +693,9 @@ def main():
         if changed or added:
             fail("the database differs from the netlist at %s" % ", ".join((changed + added)[:10]))
         with open(arguments.report, "w") as handle:
-            handle.write("every sink of the netlist has its function in the database (%d sinks)\n" % len(new_sinks))
-        print("eco1 patch: PASS the database has the netlist's function at all %d sinks" % len(new_sinks))
+            handle.write("every sink of the netlist has its function in the database (%d sinks),"
+                         " proved by ABC's SAT sweeping\n" % len(new_sinks))
+        print("eco1 patch: PASS the database has the netlist's function at all %d sinks (proved)" % len(new_sinks))
         return
 
     # Index the database nets by function
@@ -541,6 +713,8 @@ def main():
             db_by_register[normalize(name)] = name
     new_registers = {new_sinks[key][0] for key in added}
 
+    banned = set()
+    substitutions = []
     plan_cells = []
     plan_nets = []
     memo = {}
@@ -585,10 +759,12 @@ def main():
             return memo[net]
         signature = design.value(net)
         candidates = by_function.get(signature, [])
+        candidates = [item for item in candidates if (item, net) not in banned]
         if candidates and signature not in (0, MASK):
             preferred = [item for item in candidates if item in database.driver
                          and not database.cells[database.driver[item][0]][0].startswith(("BUF", "HB"))]
             memo[net] = ("db", (preferred or candidates)[0])
+            substitutions.append((memo[net][1], net))
             return memo[net]
         created = new_net_name()
         memo[net] = ("new", created)
@@ -602,17 +778,35 @@ def main():
                            "inputs": inputs, "output": (pin, created), "source": cell})
         return memo[net]
 
-    reconnections = []
-    for key in changed + added:
-        cell, pin, net = new_sinks[key]
-        target = realize(net)
-        if key in added:
-            reconnections.append(("flop", cell, pin, target))
-        else:
-            old_cell, old_pin, old_net = old_sinks[key]
-            if target == ("db", old_net):
-                continue
-            reconnections.append(("db", old_cell if old_cell else "", old_pin, target))
+    # A database net used for a netlist net by its simulated function is
+    # proved equal to it; a pair not proved is banned and the cones are
+    # built again, until every pair used is proved.
+    for attempt in range(1, 21):
+        memo.clear()
+        del substitutions[:]
+        del plan_cells[:]
+        del plan_nets[:]
+        counter[0] = 0
+        reconnections = []
+        for key in changed + added:
+            cell, pin, net = new_sinks[key]
+            target = realize(net)
+            if key in added:
+                reconnections.append(("flop", cell, pin, target))
+            else:
+                old_cell, old_pin, old_net = old_sinks[key]
+                if target == ("db", old_net):
+                    continue
+                reconnections.append(("db", old_cell if old_cell else "", old_pin, target))
+        pairs = sorted(set(substitutions))
+        bad = [pairs[index] for index in prover.unproved(pairs)]
+        print("eco1 patch: cones built (attempt %d): %d database nets used by function, %d not proved equal"
+              % (attempt, len(pairs), len(bad)))
+        if not bad:
+            break
+        banned.update(bad)
+    else:
+        fail("database nets used by function still not proved equal after 20 attempts")
 
     # Write the edit script
     def reference(target):

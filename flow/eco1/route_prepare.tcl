@@ -99,6 +99,87 @@ close $handle
 puts "eco1 route: $changed nets with changed pins, $cell_nets more nets of new, moved or resized cells,\
   $released released nets routed again, [llength $new_insts] new, moved or resized cells"
 
+# Held nets whose wires cross a new, moved or resized cell are routed again
+# too. Such a cell stands on sites that the released wires pass over, and
+# the router takes both a held wire and a cell's own shapes as fixed, so it
+# reports no short between them (run r22: 79 shorts with cells and about
+# 250 spacing misses next to new cells, all counted 0 by the router). A
+# wire or via on M1 or M2 within 0.1 um of the cell's outline counts.
+set units [$block getDbUnitsPerMicron]
+set margin [expr {$units / 10}]
+set bin [expr {2 * $units}]
+set bins [dict create]
+set boxes {}
+foreach inst $new_insts {
+  set bbox [$inst getBBox]
+  set box [list [expr {[$bbox xMin] - $margin}] [expr {[$bbox yMin] - $margin}] \
+    [expr {[$bbox xMax] + $margin}] [expr {[$bbox yMax] + $margin}]]
+  set index [llength $boxes]
+  lappend boxes $box
+  lassign $box x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      dict lappend bins "$bx,$by" $index
+    }
+  }
+}
+set crossing 0
+set cross_iterator [odb::dbWirePathItr]
+set cross_path [odb::dbWirePath]
+set cross_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $route_names [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set hit 0
+  $cross_iterator begin $wire
+  while {!$hit && [$cross_iterator getNextPath $cross_path]} {
+    while {!$hit && [$cross_iterator getNextShape $cross_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $cross_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getBottomLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      set level [$layer getRoutingLevel]
+      if {$level < 1 || $level > 2} {
+        continue
+      }
+      set sx0 [$shape xMin]
+      set sy0 [$shape yMin]
+      set sx1 [$shape xMax]
+      set sy1 [$shape yMax]
+      for {set bx [expr {$sx0 / $bin}]} {!$hit && $bx <= $sx1 / $bin} {incr bx} {
+        for {set by [expr {$sy0 / $bin}]} {!$hit && $by <= $sy1 / $bin} {incr by} {
+          if {![dict exists $bins "$bx,$by"]} {
+            continue
+          }
+          foreach index [dict get $bins "$bx,$by"] {
+            lassign [lindex $boxes $index] x0 y0 x1 y1
+            if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  if {$hit} {
+    dict set route_names [$net getName] crossing
+    incr crossing
+  }
+}
+puts "eco1 route: $crossing held nets cross a new, moved or resized cell and are routed again"
+
 # Global route
 # The wires of the nets to route are taken off, and the whole block is
 # routed globally, so that every net to route gets a guide that counts
@@ -215,6 +296,7 @@ set handle [open $::env(ROUTE_REPORT) w]
 puts $handle "nets with changed pins: $changed"
 puts $handle "other nets of new, moved or resized cells: $cell_nets"
 puts $handle "released nets routed again: $released"
+puts $handle "held nets crossing a new, moved or resized cell: $crossing"
 puts $handle "new, moved or resized cells: [llength $new_insts]"
 puts $handle "nets held: $held"
 close $handle

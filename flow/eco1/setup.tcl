@@ -86,7 +86,10 @@ foreach net [$block getNets] {
 # run r22), which slows released paths that the resizer may not touch.
 # Each changed net driven by a released cell, with released loads and new
 # gates among its loads, gives its new gates a buffer of their own, placed
-# at their centre. Delay cells of the hold repair stay where they are.
+# at their centre. Delay cells of the hold repair stay where they are. The
+# scan enable pins of new registers count as new gates: the eight copies of
+# LENGTH, 50 um from the register whose scan enable they share, took that
+# net's slew to 0.331 ns at SS (run r22, limit 0.32).
 set isolated 0
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach net [$block getNets] {
@@ -111,7 +114,8 @@ foreach net [$block getNets] {
       set driver $name
     } elseif {[dict exists $start_insts $name]} {
       incr released_loads
-    } elseif {![string match eco1_hold* $name] && ![[[$iterm getInst] getMaster] isSequential]} {
+    } elseif {![string match eco1_hold* $name]
+              && (![[[$iterm getInst] getMaster] isSequential] || [[$iterm getMTerm] getName] eq "SE")} {
       lappend new_loads $iterm
     }
   }
