@@ -80,8 +80,9 @@ PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 
 # Continuous integration: the released bench, the release 1.2 bench with
 # coverage and mutants on the patched RTL, placement and its checks, the
-# grades' configurations, and the ECO constraints on the resynthesized netlist
-test: ci-bench ci-eco ci-place ci-early ci-floorplan ci-grade ci-eco-early
+# grades' configurations, the ECO constraints on the resynthesized netlist,
+# and the DRC stand-in's marker comparison on its cases
+test: ci-bench ci-eco ci-place ci-early ci-floorplan ci-grade ci-eco-early drc-windows-test
 
 ci-bench:
 	signoff run signoff/corydon_nle.toml --only lock,design,bench --out $(BUILD)/ci/bench
@@ -176,6 +177,23 @@ history-report:
 	ODB=$(FINAL_ODB) SDC=$(FINAL_SDC) CORNER=slow WORK=$(HISTORY_WORK) openroad -threads 4 -exit -no_init scripts/history_ports.tcl
 	ODB=$(FINAL_ODB) SDC=$(FINAL_SDC) CORNER=fast WORK=$(HISTORY_WORK) openroad -threads 4 -exit -no_init scripts/history_ports.tcl
 	ODB=$(FINAL_ODB) WORK=$(HISTORY_WORK) RUN=$(RUN) REPORT=$(HISTORY_REPORT) xvfb-run -a openroad -threads 4 -exit -no_init scripts/history_ports.tcl
+
+# Whole-die DRC stand-in (scripts/drc_windows/standin.sh): the flow's deck on
+# all 247 windows of the level's GDS; an ECO level is compared with its
+# grade's released layout. Needs the level's signoff run for the stock list.
+DRC_LEVEL := $(FLOW_VARIANT)
+DRC_REFERENCE := $(if $(ECO),$(if $(GRADE),$(GRADE),base))
+
+drc-standin: final
+	scripts/drc_windows/standin.sh $(DRC_LEVEL) $(DRC_REFERENCE)
+
+drc-windows-test:
+	@python=$${PYTHON_EXE:-python3}; \
+	$$python scripts/drc_windows/new_markers.py tests/cases/drc_windows/same tests/cases/drc_windows/reference \
+	  --stock tests/cases/drc_windows/stock.txt >/dev/null || { echo "drc-windows-test: FAIL on equal markers"; exit 1; }; \
+	if $$python scripts/drc_windows/new_markers.py tests/cases/drc_windows/planted tests/cases/drc_windows/reference \
+	  --stock tests/cases/drc_windows/stock.txt >/dev/null; then echo "drc-windows-test: FAIL the planted marker passed"; exit 1; fi; \
+	echo "drc-windows-test: PASS (equal markers pass, a planted M2.S.6 marker fails)"
 
 # Routed picture for runs/, without the power grid
 picture:
