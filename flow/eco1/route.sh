@@ -9,13 +9,12 @@
 # the routed database it writes. Each round:
 #   1. route_prepare.tcl: wires of the changed nets and of the released nets
 #      listed so far taken off, global route, a held DEF and its guides.
-#   2. route_detail.tcl: detailed route of those nets alone, read from the
-#      DEF, with every other wire a fixed shape.
-# A round that leaves violations on held nets, or stops at a held pin the
-# router cannot reach (DRT-1231), adds those nets to the list and starts
-# again. After a clean round:
-#   3. wire_copy.py: the routed wires copied into the global route's
-#      database, which keeps every released wire as it was.
+#   2. route_detail.tcl: detailed route of those nets, read from the DEF,
+#      against every other wire, held without a guide.
+#   3. wire_copy.py: the routed wires, and any held wire that the router
+#      moved, copied into the global route's database.
+# The nets that a round leaves violations on are routed again in the next
+# round, on the last round's database (see below). After a clean round:
 #   4. route_finish.tcl: a wire on every net, fill, supplies, OUT_ODB.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -46,57 +45,70 @@ orfs_run() {
     RUN_LOG_NAME_STEM="$stem" run
 }
 
-# A round stops after a few passes of the router when held nets are in the
-# way, since a held wire does not move; once the violations left are
-# between routed nets alone, the next round gives the router more passes.
+# Each round routes its nets with ECO_ROUND_PASSES passes of the router and
+# copies the wires into its global route's database. The nets that
+# violations are left on after those passes, routed or held, are routed
+# again in the next round on that database, alone (ECO_ONLY=1), until a
+# round is clean. A round that stops at a held pin the router cannot reach
+# (DRT-1231) runs again with that pin's net added.
 release=$results/${tag}_release.txt
 : >"$release"
+input=$in_odb
+only=0
 clean=0
-passes=${ECO_ROUND_PASSES:-6}
+passes=${ECO_ROUND_PASSES:-5}
+: >"$reports/${tag}_route_rounds.rpt"
 for round in $(seq 1 "$rounds"); do
-  last_try=0
-  [ "$passes" -gt "${ECO_ROUND_PASSES:-6}" ] && last_try=1
-  echo "eco1 route: round $round, $(wc -l <"$release") released nets to route again, $passes passes"
+  echo "eco1 route: round $round, $( [ "$only" = 1 ] && echo "the $(wc -l <"$release") nets of the last round's violations" \
+    || echo "the changed nets and $(wc -l <"$release") more")"
   orfs_run "$flow/eco1/route_prepare.tcl" ${tag}_prepare \
-    ECO_IN_ODB="$in_odb" ECO_SDC="$results/eco1_func.sdc" \
+    ECO_IN_ODB="$input" ECO_SDC="$results/eco1_func.sdc" ECO_ONLY="$only" \
     START_DUMP="$reference" ECO_RELEASE="$release" \
     ECO_GRT_ODB="$results/${tag}_grt.odb" ECO_HELD_DEF="$results/${tag}_held.def" \
     ECO_HELD_GUIDE="$results/${tag}_held.guide" ECO_ROUTED_NETS="$results/${tag}_routed.txt" \
     ROUTE_REPORT="$reports/${tag}_route.rpt" \
     || fail "round $round, step 1, see $logs/${tag}_prepare.log"
   grep -h '^eco1' "$logs/${tag}_prepare.log" || true
+  [ "$round" = 1 ] && cp "$reports/${tag}_route.rpt" "$reports/${tag}_route_first.rpt"
+  rm -f "$results/${tag}_detail.odb" "$results/${tag}_release_more.txt"
   orfs_run "$flow/eco1/route_detail.tcl" ${tag}_detail \
     ECO_HELD_DEF="$results/${tag}_held.def" ECO_HELD_GUIDE="$results/${tag}_held.guide" \
     ECO_ROUTED_NETS="$results/${tag}_routed.txt" ECO_DETAIL_ODB="$results/${tag}_detail.odb" \
     ECO_RELEASE_MORE="$results/${tag}_release_more.txt" ECO_DRC_REPORT="$reports/${tag}_route_drc.rpt" \
-    ECO_END_ITER="$passes" ECO_LAST_TRY="$last_try" ROUTE_LOG="$logs/${tag}_detail.log" \
+    ECO_END_ITER="$passes" ROUTE_LOG="$logs/${tag}_detail.log" \
     || fail "round $round, step 2, see $logs/${tag}_detail.log"
-  grep -h '^eco1' "$logs/${tag}_detail.log" || true
+  grep -h '^eco1' "$logs/${tag}_detail.log" | tee -a "$reports/${tag}_route_rounds.rpt" || true
   cp "$logs/${tag}_detail.log" "$logs/${tag}_detail_round$round.log"
   cp "$reports/${tag}_route_drc.rpt" "$reports/${tag}_route_drc_round$round.rpt" 2>/dev/null || true
-  if [ -f "$results/${tag}_detail.odb" ]; then
+  [ -f "$results/${tag}_release_more.txt" ] || fail "round $round left no list of nets"
+  if [ ! -f "$results/${tag}_detail.odb" ]; then
+    # DRT-1231: the same round again with that net
+    cat "$results/${tag}_release_more.txt" >>"$release"
+    sort -u -o "$release" "$release"
+    continue
+  fi
+
+  # Copy the round's wires into its global route's database
+  env SOURCE_ODB="$results/${tag}_detail.odb" TARGET_ODB="$results/${tag}_grt.odb" COPY_CHANGED=1 \
+    NETS="$results/${tag}_routed.txt" OUT_ODB="$results/${tag}_spliced.odb" \
+    REPORT="$reports/${tag}_wire_copy.rpt" \
+    openroad -python -exit "$flow/eco1/wire_copy.py" >"$logs/${tag}_wire_copy.log" 2>&1 \
+    || { cat "$logs/${tag}_wire_copy.log" >&2; fail "round $round, step 3, see $logs/${tag}_wire_copy.log"; }
+  grep -h '^eco1' "$logs/${tag}_wire_copy.log" | tee -a "$reports/${tag}_route_rounds.rpt" || true
+  if [ ! -s "$results/${tag}_release_more.txt" ]; then
     clean=1
     break
   fi
-  [ -f "$results/${tag}_release_more.txt" ] || fail "round $round left no database and no list of nets"
-  if [ -s "$results/${tag}_release_more.txt" ]; then
-    cat "$results/${tag}_release_more.txt" >>"$release"
-    sort -u -o "$release" "$release"
-  else
-    passes=${ECO_LAST_PASSES:-30}
-  fi
+  cp "$results/${tag}_release_more.txt" "$release"
+  input=$results/${tag}_round$round.odb
+  mv "$results/${tag}_spliced.odb" "$input"
+  only=1
 done
 [ "$clean" = 1 ] || fail "no clean detailed route in $rounds rounds"
 
-env SOURCE_ODB="$results/${tag}_detail.odb" TARGET_ODB="$results/${tag}_grt.odb" \
-  NETS="$results/${tag}_routed.txt" OUT_ODB="$results/${tag}_spliced.odb" \
-  REPORT="$reports/${tag}_wire_copy.rpt" \
-  openroad -python -exit "$flow/eco1/wire_copy.py" >"$logs/${tag}_wire_copy.log" 2>&1 \
-  || { cat "$logs/${tag}_wire_copy.log" >&2; fail "step 3, see $logs/${tag}_wire_copy.log"; }
-grep -h '^eco1' "$logs/${tag}_wire_copy.log" || true
-cat "$reports/${tag}_wire_copy.rpt" >>"$reports/${tag}_route.rpt"
-echo "detailed route rounds: $round, the last with $passes passes" >>"$reports/${tag}_route.rpt"
-echo "released nets routed again: $(wc -l <"$release")" >>"$reports/${tag}_route.rpt"
+cat "$reports/${tag}_route_first.rpt" "$reports/${tag}_route_rounds.rpt" "$reports/${tag}_wire_copy.rpt" \
+  >"$reports/${tag}_route.rpt"
+echo "detailed route rounds: $round, $passes passes each" >>"$reports/${tag}_route.rpt"
 
 orfs_run "$flow/eco1/route_finish.tcl" ${tag}_finish \
   ECO_SPLICED_ODB="$results/${tag}_spliced.odb" ECO_SDC="$results/eco1_func.sdc" \

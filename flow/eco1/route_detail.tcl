@@ -2,20 +2,21 @@
 
 # Runs under the flow's environment (make ... run) for the platform's LEF
 # files, in a session of its own read from the held DEF of
-# route_prepare.tcl: every released wire there is special wiring, which the
-# router keeps as a fixed shape, and only the nets of the guide file are
-# routed. (Read from the database instead, the router stopped with signal 11
-# in dbITerm::setAccessPoint, run r17.)
+# route_prepare.tcl: every released wire there is regular wiring without a
+# guide, and the nets of the guide file are routed against it. (Read from
+# the database instead, the router stopped with signal 11 in
+# dbITerm::setAccessPoint, run r17.)
 #
-# Writes ECO_DETAIL_ODB when the route is clean. When it is not, it writes
-# ECO_RELEASE_MORE: the held nets that the remaining violations touch, or
-# whose pin the router could not reach (DRT-1231), for route.sh to route
-# again with the changed nets; the file is empty when the violations left
-# are between routed nets alone, which more passes of the router settle.
+# Writes ECO_DETAIL_ODB and ECO_RELEASE_MORE, the nets that the violations
+# left after ECO_END_ITER passes touch (routed or held), empty when the
+# route is clean; route.sh routes those nets again on this route. When the
+# router stops at a held pin it cannot reach (DRT-1231), it writes no
+# database, and ECO_RELEASE_MORE names that pin's net, which route.sh adds
+# to the nets of the round and routes again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(CORYDON_FLOW) eco1 common.tcl]
 eco1_require ECO_HELD_DEF ECO_HELD_GUIDE ECO_ROUTED_NETS ECO_DETAIL_ODB ECO_RELEASE_MORE ECO_DRC_REPORT \
-  ECO_END_ITER ECO_LAST_TRY ROUTE_LOG
+  ECO_END_ITER ROUTE_LOG
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) {
@@ -45,10 +46,10 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
 }
 file delete -force $::env(ECO_DRC_REPORT) $::env(ECO_RELEASE_MORE) $::env(ECO_DETAIL_ODB)
 
-# The held nets of a violation report
-# Each violation names its sources as net:NAME; a held net is a signal net
-# not routed here.
-proc held_in_report {file routed} {
+# The nets of a violation report
+# Each violation names its sources as net:NAME; the supply nets are left
+# out, since their wires stay.
+proc nets_in_report {file} {
   set block [ord::get_db_block]
   set count 0
   set nets [dict create]
@@ -58,10 +59,8 @@ proc held_in_report {file routed} {
       incr count
     }
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      # The supply nets are no held nets: a violation with them alone is
-      # left to more passes.
       set net [$block findNet $name]
-      if {![dict exists $routed $name] && $net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set nets $name 1
       }
     }
@@ -105,22 +104,24 @@ if {[catch {detailed_route {*}$route_args} message]} {
 if {![file exists $::env(ECO_DRC_REPORT)]} {
   eco1_fail "the router wrote no violation report $::env(ECO_DRC_REPORT)"
 }
-lassign [held_in_report $::env(ECO_DRC_REPORT) $routed] count held
+lassign [nets_in_report $::env(ECO_DRC_REPORT)] count nets
 if {$count > 0} {
-  if {[llength $held] == 0} {
-    # Only routed nets are left: route.sh gives the router more passes.
-    if {$::env(ECO_LAST_TRY)} {
-      eco1_fail "$count routing violations left after $::env(ECO_END_ITER) passes, none of them on a held net"
+  # The route is kept, and route.sh routes the nets of the violations again
+  # in a round of their own on it (ECO_ONLY).
+  if {[llength $nets] == 0} {
+    eco1_fail "$count routing violations left on the supply nets alone"
+  }
+  set held 0
+  foreach name $nets {
+    if {![dict exists $routed $name]} {
+      incr held
     }
-    set handle [open $::env(ECO_RELEASE_MORE) w]
-    close $handle
-    puts "eco1 route: $count routing violations left, none on a held net"
-    exit 0
   }
   set handle [open $::env(ECO_RELEASE_MORE) w]
-  puts $handle [join [lsort $held] "\n"]
+  puts $handle [join [lsort $nets] "\n"]
   close $handle
-  puts "eco1 route: $count routing violations left, [llength $held] held nets to be routed again"
+  write_db $::env(ECO_DETAIL_ODB)
+  puts "eco1 route: $count routing violations left on [llength $nets] nets ($held held), to be routed again"
   exit 0
 }
 
@@ -136,5 +137,7 @@ dict for {name -} $routed {
 if {$unrouted > 0} {
   eco1_fail "$unrouted nets left without a wire"
 }
+set handle [open $::env(ECO_RELEASE_MORE) w]
+close $handle
 puts "eco1 route: [dict size $routed] nets routed, 0 routing violations"
 write_db $::env(ECO_DETAIL_ODB)

@@ -8,9 +8,9 @@
 #   taken off and the block routed globally again; every other wire is
 #   the released one, untouched.
 # - ECO_HELD_DEF and ECO_HELD_GUIDE: a copy for the detailed route in a
-#   session of its own, in which every other signal net is special and keeps
-#   its wire as special wiring, so that the router routes only the nets
-#   given and treats every released wire as a fixed shape.
+#   session of its own, in which every other signal net keeps its wire and
+#   has no guide, so that the router routes the nets given against the
+#   released wires with every rule of the layers.
 # ECO_ROUTED_NETS lists the nets to route, one a line.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(CORYDON_FLOW) eco1 common.tcl]
@@ -20,165 +20,191 @@ set ::clock_tree_built 1
 load_design [file tail $::env(ECO_IN_ODB)] [file tail $::env(ECO_SDC)]
 set block [ord::get_db_block]
 
-# Read the connections of every net and the cells at the start
-set start [dict create]
-set start_insts [dict create]
-set handle [open $::env(START_DUMP)]
-while {[gets $handle line] >= 0} {
-  if {[lindex $line 0] ne "inst"} {
-    continue
-  }
-  set name [lindex $line 1]
-  dict set start_insts $name [list [lindex $line 2] [lindex $line 3] [lindex $line 4]]
-  foreach {pin net} [lindex $line 6] {
-    dict lappend start $net "$name/$pin"
-  }
-}
-close $handle
-
-# Nets whose pins changed, and the new, moved or resized cells
-set route_names [dict create]
-set changed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  set name [$net getName]
-  if {![dict exists $start $name] || [lsort [dict get $start $name]] ne [lsort $pins]} {
-    dict set route_names $name changed
-    incr changed
-  }
-}
-set new_insts {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_insts $name]} {
-    lappend new_insts $inst
-    continue
-  }
-  lassign [dict get $start_insts $name] master x y
-  lassign [$inst getLocation] now_x now_y
-  if {$master ne [[$inst getMaster] getName] || $x != $now_x || $y != $now_y} {
-    lappend new_insts $inst
-  }
-}
-
-# The nets of a new, moved or resized cell are routed again too, since its
-# pins are not where the old wires end.
-set cell_nets 0
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $route_names [$net getName]]} {
+# A later round (ECO_ONLY=1, see route.sh) routes again only the nets that
+# the last round left in violations, on that round's routed database; the
+# first round finds the nets to route from the reference netlist.
+set only [expr {[info exists ::env(ECO_ONLY)] && $::env(ECO_ONLY) eq "1"}]
+if {$only} {
+  set route_names [dict create]
+  set changed 0
+  set cell_nets 0
+  set crossing 0
+  set new_insts {}
+  set released 0
+  set handle [open $::env(ECO_RELEASE)]
+  foreach name [split [read $handle] "\n"] {
+    if {$name eq "" || [dict exists $route_names $name]} {
       continue
     }
-    dict set route_names [$net getName] cell
-    incr cell_nets
+    if {[$block findNet $name] eq "NULL"} {
+      eco1_fail "net $name of $::env(ECO_RELEASE) is not in the database"
+    }
+    dict set route_names $name released
+    incr released
   }
-}
-
-# Released nets that an earlier detailed route of this stage could not keep
-# (see route.sh): each is routed again with the changed nets.
-set released 0
-set handle [open $::env(ECO_RELEASE)]
-foreach name [split [read $handle] "\n"] {
-  if {$name eq "" || [dict exists $route_names $name]} {
-    continue
-  }
-  if {[$block findNet $name] eq "NULL"} {
-    eco1_fail "net $name of $::env(ECO_RELEASE) is not in the database"
-  }
-  dict set route_names $name released
-  incr released
-}
-close $handle
-puts "eco1 route: $changed nets with changed pins, $cell_nets more nets of new, moved or resized cells,\
-  $released released nets routed again, [llength $new_insts] new, moved or resized cells"
-
-# Held nets whose wires cross a new, moved or resized cell are routed again
-# too. Such a cell stands on sites that the released wires pass over, and
-# the router takes both a held wire and a cell's own shapes as fixed, so it
-# reports no short between them (run r22: 79 shorts with cells and about
-# 250 spacing misses next to new cells, all counted 0 by the router). A
-# wire or via on M1 or M2 within 0.1 um of the cell's outline counts.
-set units [$block getDbUnitsPerMicron]
-set margin [expr {$units / 10}]
-set bin [expr {2 * $units}]
-set bins [dict create]
-set boxes {}
-foreach inst $new_insts {
-  set bbox [$inst getBBox]
-  set box [list [expr {[$bbox xMin] - $margin}] [expr {[$bbox yMin] - $margin}] \
-    [expr {[$bbox xMax] + $margin}] [expr {[$bbox yMax] + $margin}]]
-  set index [llength $boxes]
-  lappend boxes $box
-  lassign $box x0 y0 x1 y1
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      dict lappend bins "$bx,$by" $index
+  close $handle
+  puts "eco1 route: $released nets of the last round's violations routed again"
+} else {
+  # Read the connections of every net and the cells at the start
+  set start [dict create]
+  set start_insts [dict create]
+  set handle [open $::env(START_DUMP)]
+  while {[gets $handle line] >= 0} {
+    if {[lindex $line 0] ne "inst"} {
+      continue
+    }
+    set name [lindex $line 1]
+    dict set start_insts $name [list [lindex $line 2] [lindex $line 3] [lindex $line 4]]
+    foreach {pin net} [lindex $line 6] {
+      dict lappend start $net "$name/$pin"
     }
   }
-}
-set crossing 0
-set cross_iterator [odb::dbWirePathItr]
-set cross_path [odb::dbWirePath]
-set cross_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $route_names [$net getName]]} {
-    continue
+  close $handle
+
+  # Nets whose pins changed, and the new, moved or resized cells
+  set route_names [dict create]
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set name [$net getName]
+    if {![dict exists $start $name] || [lsort [dict get $start $name]] ne [lsort $pins]} {
+      dict set route_names $name changed
+      incr changed
+    }
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
+  set new_insts {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_insts $name]} {
+      lappend new_insts $inst
+      continue
+    }
+    lassign [dict get $start_insts $name] master x y
+    lassign [$inst getLocation] now_x now_y
+    if {$master ne [[$inst getMaster] getName] || $x != $now_x || $y != $now_y} {
+      lappend new_insts $inst
+    }
   }
-  set hit 0
-  $cross_iterator begin $wire
-  while {!$hit && [$cross_iterator getNextPath $cross_path]} {
-    while {!$hit && [$cross_iterator getNextShape $cross_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $cross_shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layer [$via getBottomLayer]
-      } else {
-        set layer [$shape getTechLayer]
-      }
-      set level [$layer getRoutingLevel]
-      if {$level < 1 || $level > 2} {
+
+  # The nets of a new, moved or resized cell are routed again too, since its
+  # pins are not where the old wires end.
+  set cell_nets 0
+  foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $route_names [$net getName]]} {
         continue
       }
-      set sx0 [$shape xMin]
-      set sy0 [$shape yMin]
-      set sx1 [$shape xMax]
-      set sy1 [$shape yMax]
-      for {set bx [expr {$sx0 / $bin}]} {!$hit && $bx <= $sx1 / $bin} {incr bx} {
-        for {set by [expr {$sy0 / $bin}]} {!$hit && $by <= $sy1 / $bin} {incr by} {
-          if {![dict exists $bins "$bx,$by"]} {
-            continue
+      dict set route_names [$net getName] cell
+      incr cell_nets
+    }
+  }
+
+  # Released nets that an earlier detailed route of this stage could not keep
+  # (see route.sh): each is routed again with the changed nets.
+  set released 0
+  set handle [open $::env(ECO_RELEASE)]
+  foreach name [split [read $handle] "\n"] {
+    if {$name eq "" || [dict exists $route_names $name]} {
+      continue
+    }
+    if {[$block findNet $name] eq "NULL"} {
+      eco1_fail "net $name of $::env(ECO_RELEASE) is not in the database"
+    }
+    dict set route_names $name released
+    incr released
+  }
+  close $handle
+  puts "eco1 route: $changed nets with changed pins, $cell_nets more nets of new, moved or resized cells,\
+    $released released nets routed again, [llength $new_insts] new, moved or resized cells"
+
+  # Held nets whose wires cross a new, moved or resized cell are routed again
+  # too. Such a cell stands on sites that the released wires pass over, and
+  # the router takes both a held wire and a cell's own shapes as fixed, so it
+  # reports no short between them (run r22: 79 shorts with cells and about
+  # 250 spacing misses next to new cells, all counted 0 by the router). A
+  # wire or via on M1 or M2 within 0.1 um of the cell's outline counts.
+  set units [$block getDbUnitsPerMicron]
+  set margin [expr {$units / 10}]
+  set bin [expr {2 * $units}]
+  set bins [dict create]
+  set boxes {}
+  foreach inst $new_insts {
+    set bbox [$inst getBBox]
+    set box [list [expr {[$bbox xMin] - $margin}] [expr {[$bbox yMin] - $margin}] \
+      [expr {[$bbox xMax] + $margin}] [expr {[$bbox yMax] + $margin}]]
+    set index [llength $boxes]
+    lappend boxes $box
+    lassign $box x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend bins "$bx,$by" $index
+      }
+    }
+  }
+  set crossing 0
+  set cross_iterator [odb::dbWirePathItr]
+  set cross_path [odb::dbWirePath]
+  set cross_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $route_names [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set hit 0
+    $cross_iterator begin $wire
+    while {!$hit && [$cross_iterator getNextPath $cross_path]} {
+      while {!$hit && [$cross_iterator getNextShape $cross_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $cross_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
           }
-          foreach index [dict get $bins "$bx,$by"] {
-            lassign [lindex $boxes $index] x0 y0 x1 y1
-            if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
-              set hit 1
-              break
+          set layer [$via getBottomLayer]
+        } else {
+          set layer [$shape getTechLayer]
+        }
+        set level [$layer getRoutingLevel]
+        if {$level < 1 || $level > 2} {
+          continue
+        }
+        set sx0 [$shape xMin]
+        set sy0 [$shape yMin]
+        set sx1 [$shape xMax]
+        set sy1 [$shape yMax]
+        for {set bx [expr {$sx0 / $bin}]} {!$hit && $bx <= $sx1 / $bin} {incr bx} {
+          for {set by [expr {$sy0 / $bin}]} {!$hit && $by <= $sy1 / $bin} {incr by} {
+            if {![dict exists $bins "$bx,$by"]} {
+              continue
+            }
+            foreach index [dict get $bins "$bx,$by"] {
+              lassign [lindex $boxes $index] x0 y0 x1 y1
+              if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+                set hit 1
+                break
+              }
             }
           }
         }
       }
     }
+    if {$hit} {
+      dict set route_names [$net getName] crossing
+      incr crossing
+    }
   }
-  if {$hit} {
-    dict set route_names [$net getName] crossing
-    incr crossing
-  }
+  puts "eco1 route: $crossing held nets cross a new, moved or resized cell and are routed again"
 }
-puts "eco1 route: $crossing held nets cross a new, moved or resized cell and are routed again"
 
 # Global route
 # The wires of the nets to route are taken off, and the whole block is
@@ -251,45 +277,25 @@ dict for {name kind} $route_names {
 }
 puts "eco1 route: $guides nets with a global route"
 
-# Every other signal net is held: made special, with its wire copied as
-# special wiring, so that the router keeps it as a fixed shape.
-set path_iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
+# Every other signal net is held: it keeps its wire as regular wiring and
+# gets no guide, so that the router routes the listed nets against it with
+# every rule of the layer. (Held as special wiring, run r22 and the first
+# route of run r23, the router kept every held wire but applied neither
+# corner spacing nor end-of-line keep-out to it: 682 corner-spacing and 146
+# end-of-line misses between routed and held wires at sign-off, all counted
+# 0 by the router.) The router may move a held wire next to a routed one
+# when it repairs a violation; wire_copy.py copies such wires too.
 set held 0
-set held_shapes 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $route_names [$net getName]]} {
     continue
   }
   $net clearGuides
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
+  if {[$net getWire] ne "NULL"} {
+    incr held
   }
-  $net setSpecial
-  set special [odb::dbSWire_create $net ROUTED]
-  $path_iterator begin $wire
-  while {[$path_iterator getNextPath $path]} {
-    while {[$path_iterator getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $special $via $x $y NONE
-      } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-      incr held_shapes
-    }
-  }
-  odb::dbWire_destroy $wire
-  incr held
 }
-puts "eco1 route: [dict size $route_names] nets to route, $held nets held with $held_shapes shapes"
+puts "eco1 route: [dict size $route_names] nets to route, $held nets held with their wires"
 write_def $::env(ECO_HELD_DEF)
 
 set handle [open $::env(ROUTE_REPORT) w]

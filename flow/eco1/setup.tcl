@@ -127,11 +127,16 @@ foreach net [$block getNets] {
   set x 0
   set y 0
   foreach iterm $new_loads {
-    lassign [[$iterm getInst] getLocation] load_x load_y
+    set load [$iterm getInst]
+    lassign [$load getLocation] load_x load_y
     incr x $load_x
     incr y $load_y
+    # A new register is dont_touch by now; its scan enable moves all the same
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
     $iterm disconnect
     $iterm connect $branch
+    $load setDoNotTouch $kept
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $branch

@@ -5,6 +5,7 @@ Run as: openroad -python -exit flow/eco1/wire_copy.py, with
   TARGET_ODB  the database of the incremental global route, which keeps every
               released wire (route_prepare.tcl)
   NETS        the nets to copy, one a line
+  COPY_CHANGED=1 also copies every other signal net whose wire differs
   OUT_ODB     where to write the target with the copied wires
   REPORT      a short report
 
@@ -230,6 +231,28 @@ def main():
         target_db, target = load(env("TARGET_ODB"))
         with open(env("NETS")) as handle:
             names = [line.strip() for line in handle if line.strip()]
+    # The router may move the wires of held nets next to the routed ones (they
+    # are regular nets in its session); each signal net whose wire in the
+    # source differs from the target's is copied as well.
+    changed_held = 0
+    if not self_test and os.environ.get("COPY_CHANGED") == "1":
+        listed = set(names)
+        for source_net in source.getNets():
+            name = source_net.getName()
+            if name in listed or source_net.getSigType() in ("POWER", "GROUND") or source_net.isSpecial():
+                continue
+            target_net = target.findNet(name)
+            if target_net is None:
+                fail(f"net {name} is missing in the target")
+            source_wire = source_net.getWire()
+            target_wire = target_net.getWire()
+            if source_wire is None and target_wire is None:
+                continue
+            if (source_wire is None or target_wire is None
+                    or canonical(decode(source_wire)) != canonical(decode(target_wire))):
+                names.append(name)
+                changed_held += 1
+        print(f"eco1 wire_copy: {changed_held} held nets' wires changed by the router, copied too")
     tech = target_db.getTech()
     copied = 0
     items_total = 0
@@ -266,6 +289,7 @@ def main():
         fail(f"cannot write {out}")
     with open(env("REPORT"), "w") as handle:
         handle.write(f"wires copied from the detailed route: {copied}, {items_total} wire items, each equal to its source\n")
+        handle.write(f"held nets whose wires the router changed, among them: {changed_held}\n")
 
 
 main()
