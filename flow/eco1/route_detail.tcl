@@ -47,26 +47,50 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
 file delete -force $::env(ECO_DRC_REPORT) $::env(ECO_RELEASE_MORE) $::env(ECO_DETAIL_ODB)
 
 # The nets of a violation report
-# Each violation names its sources as net:NAME; the supply nets are left
-# out, since their wires stay.
-proc nets_in_report {file} {
+# Each violation names its sources as net:NAME or inst:NAME. A violation
+# counts when a routed net is among its sources; then each of its signal
+# nets is routed again (the supply nets keep their wires). A violation
+# between held wires, supplies and cells alone was in the released layout
+# and is left as it is: the router reads the clock nets' non-default
+# spacing against the rails at the clock gates' pins there (run r23, 454
+# of 458 violations of the first round), which sign-off holds to the LEF's
+# spacing.
+proc nets_in_report {file routed} {
   set block [ord::get_db_block]
   set count 0
+  set held_only 0
   set nets [dict create]
   set handle [open $file]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr count
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach line $lines {
+    if {![string match "*srcs:*" $line]} {
+      continue
     }
+    set names {}
+    set ours 0
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
       set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets $name 1
+      if {$net eq "NULL"} {
+        eco1_fail "violation report names net $name, which is not in the database"
+      }
+      if {[dict exists $routed $name]} {
+        set ours 1
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        lappend names $name
       }
     }
+    if {!$ours} {
+      incr held_only
+      continue
+    }
+    incr count
+    foreach name $names {
+      dict set nets $name 1
+    }
   }
-  close $handle
-  return [list $count [dict keys $nets]]
+  return [list $count [dict keys $nets] $held_only]
 }
 
 if {[catch {detailed_route {*}$route_args} message]} {
@@ -104,7 +128,8 @@ if {[catch {detailed_route {*}$route_args} message]} {
 if {![file exists $::env(ECO_DRC_REPORT)]} {
   eco1_fail "the router wrote no violation report $::env(ECO_DRC_REPORT)"
 }
-lassign [nets_in_report $::env(ECO_DRC_REPORT)] count nets
+lassign [nets_in_report $::env(ECO_DRC_REPORT) $routed] count nets held_only
+puts "eco1 route: $held_only violations between held wires, supplies and cells alone, left as they are"
 if {$count > 0} {
   # The route is kept, and route.sh routes the nets of the violations again
   # in a round of their own on it (ECO_ONLY).
