@@ -47,29 +47,52 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
 file delete -force $::env(ECO_DRC_REPORT) $::env(ECO_RELEASE_MORE) $::env(ECO_DETAIL_ODB)
 
 # The nets of a violation report
-# Each violation names its sources as net:NAME or inst:NAME. A violation
-# counts when a routed net is among its sources; then each of its signal
-# nets is routed again (the supply nets keep their wires). A violation
-# between held wires, supplies and cells alone was in the released layout
-# and is left as it is: the router reads the clock nets' non-default
-# spacing against the rails at the clock gates' pins there (run r23, 454
-# of 458 violations of the first round), which sign-off holds to the LEF's
-# spacing.
+# Each violation gives its type, its sources (net:NAME, inst:NAME) and its
+# box. A violation counts when a routed net is among its sources; then each
+# of its signal nets is routed again (the supply nets keep their wires).
+# Two kinds are left as they are:
+# - a violation between held wires, supplies and cells alone, which was in
+#   the released layout: the router reads the clock nets' non-default
+#   spacing against the rails at the clock gates' pins there (run r23, 454
+#   of 458 violations of the first round);
+# - a metal spacing violation of a net with a non-default rule whose gap,
+#   the narrow side of its box, is at least the layer's LEF spacing: the
+#   clock nets' rules ask more than the LEF, and sign-off holds such nets
+#   to the LEF's spacing (its routing check says so in a note).
 proc nets_in_report {file routed} {
   set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set units [$block getDbUnitsPerMicron]
   set count 0
   set held_only 0
+  set ndr_only 0
   set nets [dict create]
   set handle [open $file]
   set lines [split [read $handle] "\n"]
   close $handle
+  set type ""
+  set sources ""
   foreach line $lines {
-    if {![string match "*srcs:*" $line]} {
+    if {[regexp {violation type:\s*(.*)$} $line -> found]} {
+      set type [string trim $found]
+      set sources ""
       continue
+    }
+    if {[string match "*srcs:*" $line]} {
+      set sources $line
+      continue
+    }
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+           -> x0 y0 x1 y1 layer_name]} {
+      continue
+    }
+    if {$sources eq ""} {
+      eco1_fail "violation report $file: a box without sources: $line"
     }
     set names {}
     set ours 0
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set ndr 0
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         eco1_fail "violation report names net $name, which is not in the database"
@@ -77,20 +100,32 @@ proc nets_in_report {file routed} {
       if {[dict exists $routed $name]} {
         set ours 1
       }
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        set ndr 1
+      }
       if {[$net getSigType] ni {POWER GROUND}} {
         lappend names $name
       }
     }
+    set sources ""
     if {!$ours} {
       incr held_only
       continue
+    }
+    if {$type eq "Metal Spacing" && $ndr} {
+      set layer [$tech findLayer $layer_name]
+      set gap [expr {min(abs($x1 - $x0), abs($y1 - $y0)) * $units}]
+      if {$layer ne "NULL" && $gap >= [$layer getSpacing] - 0.5} {
+        incr ndr_only
+        continue
+      }
     }
     incr count
     foreach name $names {
       dict set nets $name 1
     }
   }
-  return [list $count [dict keys $nets] $held_only]
+  return [list $count [dict keys $nets] $held_only $ndr_only]
 }
 
 if {[catch {detailed_route {*}$route_args} message]} {
@@ -128,8 +163,9 @@ if {[catch {detailed_route {*}$route_args} message]} {
 if {![file exists $::env(ECO_DRC_REPORT)]} {
   eco1_fail "the router wrote no violation report $::env(ECO_DRC_REPORT)"
 }
-lassign [nets_in_report $::env(ECO_DRC_REPORT) $routed] count nets held_only
-puts "eco1 route: $held_only violations between held wires, supplies and cells alone, left as they are"
+lassign [nets_in_report $::env(ECO_DRC_REPORT) $routed] count nets held_only ndr_only
+puts "eco1 route: $held_only violations between held wires, supplies and cells alone, and $ndr_only of\
+  a non-default rule at the LEF's spacing or more, left as they are"
 if {$count > 0} {
   # The route is kept, and route.sh routes the nets of the violations again
   # in a round of their own on it (ECO_ONLY).
