@@ -249,6 +249,17 @@ images of earlier runs, scaled down with ImageMagick ``convert -resize 300x
      - n/a
      - n/a
      - n/a
+   * - r23
+     - c9ecab3
+     - release 1.2 ECO patch proved equal (262 cells); first route of both
+       ECO levels with held wires as regular wiring, not finished; no
+       sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - r18
      - 504effa
      - release bars of releases 1.0 and 1.1 on the r16 layouts: SIGNOFF
