@@ -122,10 +122,27 @@ the same on both; ACTIVE.LUP.1 and GATE.AUX.2 pass on the whole die. The
 ACTIVE.LUP.1 markers of the clips are taps cut off by the window's border,
 which the whole-die run does not find.
 
+The first route of ``corydon_nle_eco1`` was then run again from its first
+round with both rules (commit c9ecab3), the grade's being stopped to give
+it the machine. The first round gave the same passes (14,502 to 467, then
+458 violations in about 55 minutes): 454 were between held wiring, supplies
+and cells alone and were left, and 4 counted, on four nets (two of them
+held: ``net10002``, ``net7509``, ``net7993`` and
+``u_history.g_entry[15].u_gate.enable``); 188 held nets' wires that the
+router changed were copied with the 3,822 routed ones. The second round
+routes those four nets on the first round's database.
+
+A session of the first route's second round had its script edited while it
+ran and stopped with a Tcl parse error at its end; the route of the grade
+was stopped at the same point. Scripts are not edited while a stage that
+reads them runs.
+
 Status when this record was written
 -----------------------------------
 
-Both ECO layouts were in their first route's later rounds. No sign-off run
+The first route of ``corydon_nle_eco1`` was in its second round (four
+nets); that of ``corydon_nle_1g25_eco1`` was stopped after its second
+round. No sign-off run
 of this run's layouts has been made, so release 1.2 is not signed off; the
 setup and hold repair on the routed wires, the second route, ``make
 final``, the views, the sign-off runs (``--record``, then ``--release``),
