@@ -39,6 +39,24 @@ foreach name [split [read $handle] "\n"] {
 }
 close $handle
 
+# Held nets are judged by the LEF's spacing, as sign-off judges them
+# The released clock nets carry the tree's non-default rules (CTS_NDR_*,
+# double spacing). Read with them, the router found 454 violations between
+# held clock wires and the rails at clock-gate pins in the released wiring
+# (run r23), which sign-off, holding such nets to the LEF's spacing, does
+# not count; every pass then routed again the windows around them, which
+# took most of a round's time and changed released clock wires. In this
+# session alone (its database only lends its wires to route.sh) the held
+# nets lose their rule; a routed net keeps its own.
+set held_ndr 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $routed [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr held_ndr
+  }
+}
+puts "eco1 route: $held_ndr held nets with a non-default rule routed against at the LEF's spacing"
+
 set route_args [list -output_drc $::env(ECO_DRC_REPORT) -verbose 1 -drc_report_iter_step 5 \
   -droute_end_iter $::env(ECO_END_ITER)]
 if {[env_var_exists_and_non_empty OR_SEED]} {
