@@ -172,23 +172,52 @@ stage hold_routed "$results/eco1_7_hold.odb" "$results/eco1_7_setup.odb" "$resul
   env IN_ODB="$results/eco1_7_setup.odb" OUT_ODB="$results/eco1_7_hold.odb" SPEF="$results/eco1_6_route.spef" \
   WORK="$work/hold_routed" REPORT="$reports/eco1_7_hold.rpt" PRE_SDC="$pre_sdc" THREADS="$threads" \
   HOLD_NAME=eco1_hold2 openroad -exit -no_init "$eco/hold.tcl"
-stage route_again "$results/5_route.odb" "$results/eco1_7_hold.odb" "$results/eco1_6_route.dump" "$results/eco1_func.sdc" \
+stage route_again "$results/eco1_8_route.odb" "$results/eco1_7_hold.odb" "$results/eco1_6_route.dump" "$results/eco1_func.sdc" \
   "$eco/route.sh" "$eco/route_prepare.tcl" "$eco/route_detail.tcl" "$eco/wire_copy.py" "$eco/route_finish.tcl" \
   "$eco/common.tcl" -- \
   "$eco/route.sh" "$variant" "$threads" "$results/eco1_7_hold.odb" "$results/eco1_6_route.dump" eco1_8 \
-  "$results/5_route.odb"
+  "$results/eco1_8_route.odb"
+
+# Last hold repair on the finished route
+# The hold repair before the second route reads the first route's wires,
+# and the nets that the setup stage changed keep the wires they had there
+# (on a net that lost new loads to a buffer, more than it has), so its
+# hold figures at FF are too good there: run r24 found 7.6 ps after the
+# second route on paths that it had at 13 ps or more. The delay cells of
+# this repair are judged on the extracted wires of the second route, and
+# only their own nets are routed again; with no path below the target the
+# second route is the final one.
+stage routed_dump "$results/eco1_8_route.dump" "$results/eco1_8_route.odb" "$eco/dump.tcl" -- \
+  env ODB="$results/eco1_8_route.odb" DUMP="$results/eco1_8_route.dump" openroad -exit -no_init "$eco/dump.tcl"
+stage routed_spef "$results/eco1_8_route.spef" "$results/eco1_8_route.odb" "$flow/eco_extract.tcl" "$flow/via_resistance.tcl" -- \
+  env ECO_ODB="$results/eco1_8_route.odb" ECO_SPEF="$results/eco1_8_route.spef" CORYDON_FLOW="$flow" \
+  RCX_RULES="$FLOW_HOME/platforms/asap7/rcx_patterns.rules" openroad -exit -no_init -threads "$threads" "$flow/eco_extract.tcl"
+stage unfill "$results/eco1_9_unfilled.odb" "$results/eco1_8_route.odb" "$eco/unfill.tcl" "$eco/common.tcl" -- \
+  env IN_ODB="$results/eco1_8_route.odb" OUT_ODB="$results/eco1_9_unfilled.odb" openroad -exit -no_init "$eco/unfill.tcl"
+stage hold_final "$results/eco1_9_hold.odb" "$results/eco1_9_unfilled.odb" "$results/eco1_8_route.spef" "$results/eco1_func.sdc" \
+  "$eco/hold.tcl" "$eco/session.tcl" "$eco/common.tcl" constraints/corydon_nle_shift.sdc -- \
+  env IN_ODB="$results/eco1_9_unfilled.odb" OUT_ODB="$results/eco1_9_hold.odb" SPEF="$results/eco1_8_route.spef" \
+  WORK="$work/hold_final" REPORT="$reports/eco1_9_hold.rpt" PRE_SDC="$pre_sdc" THREADS="$threads" \
+  HOLD_NAME=eco1_hold3 openroad -exit -no_init "$eco/hold.tcl"
+stage route_final "$results/5_route.odb" "$results/eco1_9_hold.odb" "$results/eco1_8_route.odb" "$results/eco1_8_route.dump" \
+  "$results/eco1_func.sdc" "$eco/route.sh" "$eco/route_prepare.tcl" "$eco/route_detail.tcl" "$eco/wire_copy.py" \
+  "$eco/route_finish.tcl" "$eco/common.tcl" -- \
+  bash -c "if grep -qx 'delay cells: 0' '$reports/eco1_9_hold.rpt'; then \
+      echo 'eco1 route: no delay cell added, the second route is final'; cp '$results/eco1_8_route.odb' '$results/5_route.odb'; \
+    else '$eco/route.sh' '$variant' '$threads' '$results/eco1_9_hold.odb' '$results/eco1_8_route.dump' eco1_10 \
+      '$results/5_route.odb'; fi"
 
 # Extract the routed wires and time every corner and mode
-stage routed_spef "$results/eco1_8_route.spef" "$results/5_route.odb" "$flow/eco_extract.tcl" "$flow/via_resistance.tcl" -- \
-  env ECO_ODB="$results/5_route.odb" ECO_SPEF="$results/eco1_8_route.spef" CORYDON_FLOW="$flow" \
+stage final_spef "$results/eco1_10_route.spef" "$results/5_route.odb" "$flow/eco_extract.tcl" "$flow/via_resistance.tcl" -- \
+  env ECO_ODB="$results/5_route.odb" ECO_SPEF="$results/eco1_10_route.spef" CORYDON_FLOW="$flow" \
   RCX_RULES="$FLOW_HOME/platforms/asap7/rcx_patterns.rules" openroad -exit -no_init -threads "$threads" "$flow/eco_extract.tcl"
 for corner in slow fast; do
   for mode in func shift; do
-    stage "timing_${corner}_$mode" "$reports/eco1_9_${corner}_$mode.txt" "$results/5_route.odb" "$results/eco1_8_route.spef" \
+    stage "timing_${corner}_$mode" "$reports/eco1_11_${corner}_$mode.txt" "$results/5_route.odb" "$results/eco1_10_route.spef" \
       "$results/eco1_func.sdc" "$eco/session.tcl" constraints/corydon_nle_shift.sdc -- \
-      env ODB="$results/5_route.odb" SPEF="$results/eco1_8_route.spef" PRE_SDC="$pre_sdc" CORNER=$corner MODE=$mode \
-      ACTION=report OUT="$reports/eco1_9_${corner}_$mode.txt" openroad -exit -no_init -threads "$threads" "$eco/session.tcl"
+      env ODB="$results/5_route.odb" SPEF="$results/eco1_10_route.spef" PRE_SDC="$pre_sdc" CORNER=$corner MODE=$mode \
+      ACTION=report OUT="$reports/eco1_11_${corner}_$mode.txt" openroad -exit -no_init -threads "$threads" "$eco/session.tcl"
   done
 done
 echo "eco1: routed $variant:"
-cat "$reports"/eco1_9_*.txt
+cat "$reports"/eco1_11_*.txt
