@@ -188,7 +188,7 @@ needs = ["build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb", "build/vi
 
 # Frozen table, written by scripts/frozen_except.py
 # Placement: the gates that the functional patch removed, because the
-# changed cones no longer use them (106, from the functional stage's report).
+# changed cones no longer use them (149, from the functional stage's report).
 # Clock tree: the 16 new registers of the BURST register and its copy,
 # each on a leaf of an existing tree, and the spare flip-flops, whose
 # clock pins are tied low.
@@ -196,25 +196,32 @@ needs = ["build/flow/eco1/results/asap7/corydon_nle/eco1/6_final.odb", "build/vi
 start = "build/flow/base/results/asap7/corydon_nle/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_69764_", "_69766_", "_69769_", "_69771_", "_69774_", "_69778_",
-  "_69783_", "_69784_", "_69785_", "_69786_", "_69787_", "_69788_",
-  "_69790_", "_69791_", "_69792_", "_69794_", "_69797_", "_69798_",
-  "_69799_", "_69801_", "_69802_", "_69803_", "_69804_", "_69806_",
-  "_69808_", "_69809_", "_69810_", "_69811_", "_69812_", "_69813_",
-  "_69815_", "_69818_", "_69820_", "_69821_", "_71860_", "_71861_",
-  "_71862_", "_71863_", "_71864_", "_71865_", "_71866_", "_71867_",
-  "_71868_", "_71869_", "_71870_", "_71871_", "_71879_", "_71880_",
-  "_71881_", "_71882_", "_71883_", "_71884_", "_71885_", "_71886_",
-  "_71887_", "_71893_", "_71894_", "_71895_", "_71896_", "_71897_",
-  "_71898_", "_71900_", "_71901_", "_71902_", "_71903_", "_71909_",
-  "_71910_", "_71911_", "_71912_", "_71913_", "_71914_", "_71915_",
-  "_71916_", "_71917_", "_71933_", "_71934_", "_71935_", "_71936_",
-  "_71937_", "_71938_", "_71939_", "_71943_", "_71944_", "_71945_",
-  "_71946_", "_71947_", "_71948_", "_71949_", "_71968_", "_71969_",
-  "_71970_", "_71972_", "_71973_", "_71974_", "_71975_", "_71976_",
-  "_71977_", "_91675_", "_91676_", "_91677_", "_91678_", "_91679_",
-  "_91680_", "_91682_", "_91683_", "_91684_", "*length_copy*", "*burst_length*",
-  "spare_*_flop_*",
+  "_69756_", "_69757_", "_69758_", "_69764_", "_69766_", "_69769_",
+  "_69771_", "_69774_", "_69776_", "_69778_", "_69783_", "_69784_",
+  "_69785_", "_69786_", "_69787_", "_69788_", "_69790_", "_69791_",
+  "_69792_", "_69794_", "_69797_", "_69798_", "_69799_", "_69801_",
+  "_69802_", "_69803_", "_69804_", "_69806_", "_69808_", "_69809_",
+  "_69810_", "_69811_", "_69812_", "_69813_", "_69815_", "_69818_",
+  "_69820_", "_69821_", "_70357_", "_70359_", "_70360_", "_70361_",
+  "_70362_", "_71860_", "_71861_", "_71862_", "_71863_", "_71864_",
+  "_71865_", "_71866_", "_71867_", "_71868_", "_71869_", "_71870_",
+  "_71871_", "_71879_", "_71880_", "_71881_", "_71882_", "_71883_",
+  "_71884_", "_71885_", "_71886_", "_71887_", "_71893_", "_71894_",
+  "_71895_", "_71896_", "_71897_", "_71898_", "_71900_", "_71901_",
+  "_71902_", "_71903_", "_71909_", "_71910_", "_71911_", "_71912_",
+  "_71913_", "_71914_", "_71915_", "_71916_", "_71917_", "_71921_",
+  "_71922_", "_71923_", "_71925_", "_71926_", "_71927_", "_71928_",
+  "_71929_", "_71933_", "_71934_", "_71935_", "_71936_", "_71937_",
+  "_71938_", "_71939_", "_71943_", "_71944_", "_71945_", "_71946_",
+  "_71947_", "_71948_", "_71949_", "_71950_", "_71951_", "_71952_",
+  "_71953_", "_71954_", "_71955_", "_71956_", "_71958_", "_71959_",
+  "_71960_", "_71961_", "_71962_", "_71963_", "_71964_", "_71968_",
+  "_71969_", "_71970_", "_71971_", "_71972_", "_71973_", "_71974_",
+  "_71975_", "_71976_", "_71977_", "_71981_", "_71982_", "_71983_",
+  "_71985_", "_71986_", "_71987_", "_71988_", "_71989_", "_91675_",
+  "_91676_", "_91677_", "_91678_", "_91679_", "_91680_", "_91682_",
+  "_91683_", "_91684_", "_91686_", "place7241", "place9652", "*length_copy*",
+  "*burst_length*", "spare_*_flop_*",
 ]
 reason = "release 1.2 is a functional ECO: the changed cones remove released gates, and the new registers and the spare flip-flops add clock sinks; logic and netlist change by design, so they are not kept"
 # End of the frozen table
