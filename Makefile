@@ -150,6 +150,8 @@ signoff-level: views
 # The ECO levels are compared with their grade's released database
 START_ODB := $(if $(ECO),$(abspath $(BUILD))/flow/$(if $(GRADE),$(GRADE),base)/results/asap7/corydon_nle/$(if $(GRADE),$(GRADE),base)/6_final.odb)
 XCHECK_SOURCE := $(if $(ECO),--source $(ECO_SRC))
+# The ID register reads version 2 from release 1.2 (doc/interface.rst)
+XCHECK_ID := $(if $(ECO),--id 4E4C0204)
 
 scripts-check:
 	@status=0; \
@@ -160,9 +162,10 @@ scripts-check:
 	$(if $(ECO),python3 scripts/frozen_except.py --check $(or $(GRADE),base) || status=1;) \
 	$(MAKE) --no-print-directory history-report RUN=$(or $(RUN),$(notdir $(FLOW_WORK))) HISTORY_REPORT=$(HISTORY_WORK)/history_ports.rst || status=1; \
 	ODB=$(CTS_ODB) SDC="$(GRADE_SDC) constraints/corydon_nle_func.sdc" openroad -exit -no_init scripts/clock_report.tcl || status=1; \
-	scripts/xcheck.sh --period $(PERIOD_NS) $(XCHECK_SOURCE) || status=1; \
-	scripts/xcheck.sh --period $(PERIOD_NS) --netlist $(FLOW_RESULTS)/1_2_yosys.v || status=1; \
-	scripts/scan_shift.sh $(FINAL_ODB) || status=1; \
+	scripts/xcheck.sh --period $(PERIOD_NS) $(XCHECK_ID) $(XCHECK_SOURCE) --out $(BUILD)/scripts/xcheck_$(FLOW_VARIANT) || status=1; \
+	scripts/xcheck.sh --period $(PERIOD_NS) $(XCHECK_ID) --netlist $(FLOW_RESULTS)/1_2_yosys.v \
+	  --out $(BUILD)/scripts/xcheck_gate_$(FLOW_VARIANT) || status=1; \
+	scripts/scan_shift.sh --out $(BUILD)/scansim/$(FLOW_VARIANT) $(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory views-compare || status=1; \
 	exit $$status
 

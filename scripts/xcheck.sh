@@ -1,11 +1,13 @@
 #!/bin/bash
 # Four-state reset check
 #
-# usage: scripts/xcheck.sh [--netlist FILE] [--source DIR] [--out DIR] [--period NS]
+# usage: scripts/xcheck.sh [--netlist FILE] [--source DIR] [--out DIR] [--period NS] [--id HEX]
 #   --netlist FILE  simulate a gate netlist of corydon_nle with the ASAP7 cell models
 #   --source DIR    take the RTL files of design.json from DIR instead of the checkout
 #   --out DIR       work folder, default build/scripts/xcheck (or xcheck_gate)
 #   --period NS     clk period, default 0.889
+#   --id HEX        value that the ID register must read, default 4E4C0104
+#                   (release 1.0; release 1.2 reads 4E4C0204)
 
 set -euo pipefail
 
@@ -23,13 +25,15 @@ netlist=""
 source_root="$root"
 out=""
 period=0.889
+id_value=4E4C0104
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist="$(realpath -m "${2:?--netlist needs a file}")"; shift 2 ;;
     --source) source_root="$(realpath -m "${2:?--source needs a folder}")"; shift 2 ;;
     --out) out="${2:?--out needs a folder}"; shift 2 ;;
     --period) period="${2:?--period needs a value in ns}"; shift 2 ;;
-    -h|--help) sed -n '4,8p' "$0" | sed 's/^# \{0,1\}//'; exit 0 ;;
+    --id) id_value="${2:?--id needs a hexadecimal value}"; shift 2 ;;
+    -h|--help) sed -n '4,10p' "$0" | sed 's/^# \{0,1\}//'; exit 0 ;;
     *) fail "unknown argument $1" ;;
   esac
 done
@@ -102,9 +106,10 @@ fi
 # Compile
 # The bench comes first so that its timescale also covers the files without one.
 echo "xcheck: compiling with iverilog -g2012"
+[[ "$id_value" =~ ^[0-9A-Fa-f]{8}$ ]] || fail "--id $id_value is not eight hexadecimal digits"
 half=$(awk -v period="$period" 'BEGIN { if (period + 0 <= 0) exit 1; printf "%.6g", period / 2 }') \
   || fail "--period $period is not a positive number of ns"
-iverilog -g2012 -P xcheck_tb.CLK_HALF_NS="$half" -o "$out/xcheck.vvp" -s xcheck_tb "$bench" "${design[@]}" "${macros[@]}" \
+iverilog -g2012 -P xcheck_tb.CLK_HALF_NS="$half" -P xcheck_tb.ID_VALUE="32'h$id_value" -o "$out/xcheck.vvp" -s xcheck_tb "$bench" "${design[@]}" "${macros[@]}" \
   >"$out/compile.log" 2>&1 || { cat "$out/compile.log" >&2; fail "compile error, see $out/compile.log"; }
 
 # Simulate

@@ -5,6 +5,9 @@
 module xcheck_tb;
 
   parameter real CLK_HALF_NS = 0.4445;
+  // ID of the release under test: 1.0 and 1.1 read 0x4E4C0104, release 1.2
+  // reads 0x4E4C0204 (doc/interface.rst, register map); scripts/xcheck.sh --id
+  parameter logic [31:0] ID_VALUE = 32'h4E4C0104;
   localparam real CFG_HALF_NS = 2.5;
   localparam real RESET_NS = 20.0;
   localparam int SETTLE_CYCLES = 3;
@@ -23,7 +26,6 @@ module xcheck_tb;
   localparam logic [15:0] ADDR_LAST_BURST = 16'h0004;
   localparam logic [15:0] ADDR_COEF = 16'h1000;
   localparam logic [15:0] ADDR_SCHED = 16'h3000;
-  localparam logic [31:0] ID_VALUE = 32'h4E4C0104;
 
   // Ports
   logic clk = 1'b0;
