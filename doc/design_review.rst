@@ -222,8 +222,9 @@ plan, and the last column names the test, check or run that covers it.
        copy of ``LENGTH`` is on the ingress capture gate, which opens in
        every cycle while capture is armed.
      - bench test ``burst_writes`` (write while idle, then beats with no
-       register traffic) on the RTL, run r21; sign-off's gate-level bench of
-       each ECO netlist is open until the ECO layouts are routed (run r17)
+       register traffic) on the RTL, run r21; sign-off's ``gatesim`` runs it
+       on the synthesized and routed netlists of both ECO levels and passes
+       (run r24)
    * - E-2
      - The copy was loaded at the end of beat 0, so beat 0 was judged by the
        previous burst's value: ``LENGTH`` from 0 to 15 ended the next burst
@@ -233,7 +234,8 @@ plan, and the last column names the test, check or run that covers it.
      - Beat 0 is compared with the register and later beats with the copy,
        and a burst ends with the beat whose index from 0 equals ``LENGTH``.
      - bench test ``burst_length`` (``LENGTH`` 0, 15 and 0 in a row, and 255
-       against release 1.0), run r21
+       against release 1.0), run r21; on both ECO levels' netlists in
+       sign-off's ``gatesim``, run r24
    * - E-3
      - A functional ECO adds and removes gates, so a ``[frozen]`` table that
        keeps logic and netlist must fail, placement fails on removed gates
@@ -249,7 +251,8 @@ plan, and the last column names the test, check or run that covers it.
        ``corydon_nle_eco1``, and ``scripts/check_floorplan.tcl`` with
        ``START_ODB`` (faults ``floorplan_macro_moved`` and
        ``floorplan_grid_changed``), macros and grid equal on both ECO
-       levels, run r17; the checks on the routed layouts are open
+       levels, run r17; ``frozen`` (149 removed gates and 66 clock sinks
+       excepted) passes on both routed ECO layouts, run r24
    * - E-4
      - Hold repair judged at 889 ps can spend setup on paths that have
        +6.5 ps at 800 ps and are SLVT already, and a swap after the repair
@@ -260,8 +263,8 @@ plan, and the last column names the test, check or run that covers it.
        guarded by setup at 800 ps at SS.
      - the order of the grade's ECO stages (no swap needed, then hold
        repair guarded by setup at 800 ps at SS, +11.5 ps), run r17; the
-       ``slack`` check of ``corydon_nle_1g25_eco1`` is open until its layout
-       is routed
+       ``slack`` check of the routed ``corydon_nle_1g25_eco1`` passes with
+       setup +9.7 ps at SS and hold +13.0 ps at FF, run r24
    * - E-5
      - About 500 tied spares in the denominator would let the working cells
        pass 35% SLVT while the figure reads under it.
@@ -269,4 +272,5 @@ plan, and the last column names the test, check or run that covers it.
      - The SLVT share counts working standard cells only, without spares,
        tie cells, fill and taps, and reports the spares apart.
      - ``scripts/slvt_share.tcl`` on the hold stage's database of each ECO
-       level (spares printed apart, 0.36% and 3.20%), run r17
+       level (spares printed apart, 0.36% and 3.20%), run r17, and on each
+       routed ECO layout in ``make scripts-check``, run r24

@@ -284,6 +284,30 @@ where you can.
      - +366.5
      - +484.0
      - +545.7
+   * - release 1.2 at 889 ps, setup, func (r24)
+     - +19.8
+     - +139.5
+     - +176.4
+   * - release 1.2 at 889 ps, hold, func and shift (r24)
+     - +32.3
+     - +20.2
+     - +10.6
+   * - release 1.2 at 889 ps, setup, shift (r24)
+     - +796.0
+     - +826.4
+     - +841.5
+   * - release 1.2 at 800 ps, setup, func (r24)
+     - +9.7
+     - +101.7
+     - +145.1
+   * - release 1.2 at 800 ps, hold, func and shift (r24)
+     - +30.1
+     - +19.4
+     - +13.0
+   * - release 1.2 at 800 ps, setup, shift (r24)
+     - +723.7
+     - +746.0
+     - +756.8
 
 Resets
 ------
@@ -505,11 +529,20 @@ their released layouts: ``corydon_nle_eco1`` at 889 ps and
 ``corydon_nle_1g25_eco1`` at 800 ps. The ports, the pin order and shapes,
 the outline, the macros, the supply grid and the scan chains' ends are those
 of releases 1.0 and 1.1, and the floorplan check compares each ECO level's
-LEF with ``views/corydon_nle.lef``. The views go in ``views/eco1/`` and
-``views/1g25_eco1/``. Neither ECO layout is routed yet (run r17), so neither
-set of views exists, and the figures of this section come from the placed
-ECO databases. The change adds standard cells, so release 1.2 needs a full
-mask set.
+LEF with ``views/corydon_nle.lef``. The views are in ``views/eco1/`` and
+``views/1g25_eco1/``, written from the routed ECO layouts of run r24, whose
+sign-off runs pass (``signoff run --record``, run r24); the LEF of each is
+equal to release 1.0's. The change adds standard cells, so release 1.2
+needs a full mask set.
+
+The internal margins of both ECO levels are in the table of internal
+margins. The hold repair of release 1.2 raises the worst hold slack at FF
+from +5.4 ps to +10.6 ps at 889 ps and +13.0 ps at 800 ps, in both modes,
+so chip-level flat timing that reads hold a few picoseconds worse than the
+block alone still leaves it positive. Setup at SS is +19.8 ps at 889 ps and
++9.7 ps at 800 ps; the grade's worst path at SS is a released path of a
+lane's estimate datapath (``est_term_re_c12`` to ``est_re``, sign-off run
+r24).
 
 Reset bound
 ~~~~~~~~~~~

@@ -5,11 +5,14 @@ Each run that decided something has a record beside this table. Timing
 figures are at SS (0.63 V, 100 C) with 5% OCV and 25 ps of setup
 uncertainty; area is the standard-cell area.
 
-``signoff.csv`` is written by ``signoff run signoff/corydon_nle.toml
---record`` and ``signoff run signoff/corydon_nle_1g25.toml --record``, and
-holds the figures of runs r08 and r14. ``routed.png`` and
+``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record``
+for each level, and holds the figures of runs r08 (``corydon_nle``), r14
+(``corydon_nle_1g25``) and r24 (``corydon_nle_eco1`` and
+``corydon_nle_1g25_eco1``). ``routed.png`` and
 ``history_ports.png`` are written by ``make picture`` and ``make
-history-report RUN=r07`` from the r07 layout. ``placed.png``,
+history-report RUN=r07`` from the r07 layout; ``history_ports_eco1`` and
+``history_ports_1g25_eco1`` (report and picture) by ``make history-report
+ECO=eco1 [GRADE=1g25] RUN=r24`` from the r24 layouts. ``placed.png``,
 ``r04-congestion.png`` and ``r05-ir-drop.png`` are the flow's own report
 images of earlier runs, scaled down with ImageMagick ``convert -resize 300x
 -colors 32``.
@@ -260,6 +263,17 @@ images of earlier runs, scaled down with ImageMagick ``convert -resize 300x
      - n/a
      - n/a
      - n/a
+   * - r24
+     - ec89cb7
+     - release 1.2 ECO of both grades rebuilt from the r17 hold stage and
+       signed off: SIGNOFF PASS at ``corydon_nle_eco1`` and
+       ``corydon_nle_1g25_eco1``, 31 checks each
+     - +19.8, +9.7
+     - 0
+     - +10.6, +13.0
+     - n/a
+     - 0
+     - 7,895, 7,911
    * - r18
      - 504effa
      - release bars of releases 1.0 and 1.1 on the r16 layouts: SIGNOFF
