@@ -260,12 +260,46 @@ released layouts. The miss stays listed: the ECO placement leaves a
 one-site gap beside a new cell, and the fill puts the one-site filler
 there.
 
-Seeded draws of the ``drc`` check were not run on the ECO layouts in this
-run. The draw depends on the seed alone (run r12), so seeds 1 to 17 would
-reach the same 196 windows there as on the released layouts; window (5, 5)
-is one of them (the map of run r12), and the window of the released
-layout's GATE.S.1 column, (2, 7), is another: run r12 saw GATE.S.1 in four
-seeds, each of which passed.
+Seeded draws
+~~~~~~~~~~~~
+
+Seeds 1 to 17 of the ``drc`` check ran on both ECO layouts, three runs at a
+time, after the sign-off runs::
+
+   signoff run signoff/corydon_nle_LEVEL.toml --only drc --seed N -j 4 --out build/signoff/drc_LEVEL_seed_N
+
+and ``scripts/drc_windows/find_windows.py`` and ``coverage.py`` read the
+windows that each drew (the default draw is that of the level's sign-off
+run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``corydon_nle_eco1``
+     - ``corydon_nle_1g25_eco1``
+   * - runs (default draw and seeds 1 to 17), verdict
+     - 18, every one PASS with 0 violations
+     - 18, every one PASS with 0 violations
+   * - new windows by seed, 1 to 17
+     - 36, 30, 18, 16, 14, 8, 4, 5, 0, 1, 2, 4, 3, 2, 0, 2, 3
+     - 36, 30, 18, 16, 14, 8, 4, 5, 0, 1, 2, 4, 2, 3, 0, 2, 3
+   * - windows covered, never drawn
+     - 198 of 247, 49
+     - 198 of 247, 49
+   * - time a seed
+     - 457 to 682 s
+     - 456 to 679 s
+   * - seeds that show GATE.S.1 (stock, not judged)
+     - 2, 3, 4, 11, 12, 13, 14, 16 and 17
+     - the same
+
+Both levels' seeds drew the same windows, as on the released layouts. The
+window of the new GATE.S.1 column, (5, 5), is drawn by seed 2 among others,
+and every seed that draws it passes: the check counts GATE.S.1 among the
+stock rules. The 49 windows never drawn lie where run r12 found them (the
+west and east edges, the error buffer and the macros); the whole-die
+stand-in above covers them.
 
 What this run did not do
 ------------------------
