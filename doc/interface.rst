@@ -194,7 +194,9 @@ When a burst is complete, a record of three 64-bit beats is offered on
 ``res_valid`` and ``res_data``. A beat is transferred in a cycle in which both
 ``res_valid`` and ``res_ready`` are high. While a beat waits, ``res_valid`` and
 ``res_data`` hold, except that a waiting beat 0 is replaced when the next
-record is ready (see `Result link and the next burst`_).
+record is ready (see `Result link and the next burst`_). While ``res_valid``
+is low, ``res_data`` is 0 after ``rst_n`` and otherwise holds the last beat
+sent.
 
 .. list-table::
    :header-rows: 1
@@ -214,8 +216,8 @@ record is ready (see `Result link and the next burst`_).
    * - Beat
      - Payload
    * - 0
-     - [10:0] symbol count N, [16] estimate saturated in this burst,
-       [17] accumulator saturated in this burst, [18] copy of
+     - [10:0] symbol count N, [16] an estimate was clamped in this burst,
+       [17] an accumulator was clamped in this burst, [18] copy of
        ``STATUS.WINDOW_CONFLICT``, [19] copy of ``STATUS.RESULT_OVERRUN``
    * - 1
      - [39:0] estimate power
@@ -223,17 +225,20 @@ record is ready (see `Result link and the next burst`_).
      - [39:0] residual power
 
 Unused payload bits are 0. Bits 18 and 19 copy the status flags as they stand
-when the record is formed. Bit 19 includes the overrun that the record itself
-causes. Both flags are sticky, so later records carry them too until you
-clear them in ``STATUS``. A record whose beat 0 has been transferred is always
+in the cycle before ``done``, also for a held record. Bit 19 includes the
+overrun that the record itself causes. Both flags are sticky, so later records
+carry them too until you clear them in ``STATUS``. A record whose beat 0 has been transferred is always
 completed, except by ``rst_n``.
 
 ``done`` is high for one cycle when the burst's record enters the result
 buffer, which is the cycle in which its beat 0 is first offered. By then every
 accumulator of the burst has been written back, and ``LAST_BURST``, the power
 registers and ``STATUS[5:4]`` hold the burst's values. The latency from the
-first beat of a burst to ``done`` is B + (N + 1)·P + 72 cycles when the link is
-free, which is 131,528 cycles for a full burst of 1,024 symbols.
+first beat of a burst to ``done``, counted from the cycle in which beat 0 is
+presented to the cycle in which ``done`` is high, is B + (N + 1)·P + 72 cycles
+when the link is free, which is 131,528 cycles for a full burst of 1,024
+symbols. With gaps between beats, ``done`` follows the cycle of the last beat
+by (N + 1)·P + 73 cycles.
 
 Register port
 -------------
@@ -257,18 +262,23 @@ edge that first samples ``reg_req`` as the first.
      - 4th or 5th
    * - ``COEF`` or ``ACC`` write
      - 4th or 5th
-   * - ``COEF`` or ``ACC`` read, ``SCHED`` read or write
+   * - ``COEF`` or ``ACC`` read, ``SCHED`` read or write, served
      - 5th
+   * - ``COEF``, ``ACC`` or ``SCHED`` access refused while ``BUSY``
+     - 4th or 5th
    * - accesses in a row, each raised in the cycle after the previous
        ``reg_ack``
      - one access every 6 to 7 cycles
+
+A request raised two or more cycles after the previous ``reg_ack`` is timed
+as a single access.
 
 Register map
 ~~~~~~~~~~~~
 
 Addresses are word addresses. An unmapped address reads 0 and ignores
 writes, and is acknowledged like any other. Bits of ``reg_wdata`` that no
-field uses are ignored.
+field uses are ignored and read 0.
 
 .. list-table::
    :header-rows: 1
@@ -294,8 +304,8 @@ field uses are ignored.
      - RO, W1C
      - 0
      - [0] ARMED, [1] BUSY, [2] WINDOW_CONFLICT (W1C), [3] RESULT_OVERRUN
-       (W1C), [4] estimate saturated in the last burst, [5] accumulator
-       saturated in the last burst
+       (W1C), [4] an estimate was clamped in the last burst, [5] an
+       accumulator was clamped in the last burst
    * - 0x0003
      - ``DROPPED``
      - RO, write clears
@@ -354,7 +364,7 @@ Y). ``ENABLE`` arms the ingress whenever the engine is idle, so bursts are
 taken one after another for as long as it is set. ``ACCUMULATE`` is sampled
 when the engine starts. A ``BURST`` write changes the register at once, and
 the outcome for bursts in flight is given in the tables below. ``BUSY`` is 1 from the third cycle after the last beat
-of a burst until the cycle of ``done``, and that includes any wait for the
+of a burst up to the cycle before ``done``, and that includes any wait for the
 result link. ``ARMED`` is 1 while a beat presented at the pins would be
 captured.
 
@@ -452,7 +462,8 @@ Result link and the next burst
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Capture and the engine run whatever ``res_ready`` does. The state of the link
-matters only when the next record is ready.
+matters only when the next record is ready. The link is judged in the cycle
+before ``done`` would pulse.
 
 .. list-table::
    :header-rows: 1
@@ -466,10 +477,12 @@ matters only when the next record is ready.
        ``STATUS.RESULT_OVERRUN`` is set and ``done`` pulses. The lost record's
        sequence number does not appear on the link, and ``LAST_BURST`` and the
        power registers hold the new burst
-   * - beat 0 transferred in that cycle, or beat 1 or 2 waiting
+   * - beat 0, 1 or 2 transferred in that cycle, or beat 1 or 2 waiting
      - the engine holds the new record and stays ``BUSY`` until the last beat
        of the previous record is transferred. The new record then follows
-       with ``done``. Beats that arrive meanwhile are dropped and counted
+       with ``done`` in the second cycle after the last beat of the previous
+       record is transferred. Beats that arrive meanwhile are dropped and
+       counted
 
 Arming and bursts in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -492,7 +505,8 @@ Arming and bursts in flight
      - the partial burst is abandoned without a record or ``done``. Later
        beats are dropped and counted, and the next burst starts at beat 0
        once ``ENABLE`` is set again
-   * - ``ENABLE`` cleared while the engine runs
+   * - ``ENABLE`` cleared after the beat that ends a burst, also before
+       ``BUSY`` rises, or while the engine runs
      - the burst completes and sends its record, and capture is not armed
        again
    * - a burst that arrives while the engine runs
@@ -605,7 +619,9 @@ domain. No port accepts a transfer while the logic behind it is in reset.
      - stopped and cleared, ``res_data`` to 0
      - not affected
    * - window memories, burst buffers, history file
-     - kept. A burst that was running leaves its ``ACC`` words partly updated
+     - kept. A burst that was running leaves its ``ACC`` words partly
+       updated. A burst whose record is held or sent has written back every
+       ``ACC`` word
      - kept
    * - core side of the register crossing
      - cleared
@@ -626,7 +642,9 @@ domain. No port accepts a transfer while the logic behind it is in reset.
    * - Ingress
      - a burst in capture is abandoned. Beats presented during the reset are
        neither captured nor counted. After it, ``ENABLE`` is 0, so beats are
-       dropped and counted until you set it, and ``LENGTH`` is 255
+       dropped and counted until you set it, and ``LENGTH`` is 255. Beats
+       are taken from the cycle after the second ``clk`` edge that samples
+       ``rst_n`` high
      - not affected. A burst in capture ends by the value it took at beat 0,
        and ``BURST`` keeps its value
    * - Result link
@@ -639,8 +657,8 @@ domain. No port accepts a transfer while the logic behind it is in reset.
        completes with valid read data. Otherwise the configuration side
        drops the request without ``reg_ack`` and, because you still hold
        ``reg_req``, takes it again once the core is out of reset. You get
-       exactly one ``reg_ack``. A write can be performed twice, with the same
-       result
+       exactly one ``reg_ack``. A write can be performed twice, with the result
+       of the later performance
      - abandoned without ``reg_ack``. If the core has already started it, it
        is performed and its effect stays. A request that is high when
        ``cfg_rst_n`` ends is a new access

@@ -63,7 +63,7 @@ reason = "the request's write flag, address and data and the read data are loade
 [[allow]]
 what = "latch"
 names = ["scan_lockup_latch"]
-reason = "DLLx1 lockup latch where scan chain 7 passes from the clk registers to the cfg_clk registers"
+reason = "DLLx1 lockup latch where scan chain 7 passes from its cfg_clk registers to its clk registers"
 
 [[allow]]
 what = "constant_output"
