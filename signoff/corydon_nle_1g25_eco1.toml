@@ -78,6 +78,12 @@ reason = "no register or window word has a field above bit 25 (interface, regist
 # Power workload
 [power]
 workload = "test=workload"
+# Power is averaged over the four bursts alone. The run first writes every
+# SCHED and COEF word through the register port with the engine at rest; with
+# clk at 800 ps that ends, and the first burst starts, at 24,433.8 ns (the
+# register port's acknowledge crosses from clk, so the time follows the
+# period).
+from_ns = 24433
 
 # Goals of release 1.2
 # Chip-level flat timing reads hold inside the block 4 to 6 ps worse than the
