@@ -366,46 +366,81 @@ routed netlist.
 Power and IR drop
 -----------------
 
-The power of the sustained workload (bench ``workload``, ``clk`` at 889 ps
-and ``cfg_clk`` at 5.0 ns) at TT is an estimate, because the SRAM models have
-typical views only and their power is the kit's Liberty figure plus the
-specification's figure for each macro.
+The power of each level is that of the sustained workload (bench
+``workload``, ``cfg_clk`` at 5.0 ns and ``clk`` at the level's period) at
+TT, averaged over its four bursts: from the first beat, once the run has
+written every ``SCHED`` and ``COEF`` word, to the end of the run. It is an
+estimate, because the SRAM models have typical views only and their power
+is the kit's Liberty figure plus the specification's figure for each macro.
 
 .. list-table::
    :header-rows: 1
 
-   * - Power at TT, workload (r08)
-     - mW
+   * - Power at TT, mW (run r25)
+     - ``corydon_nle``
+     - ``corydon_nle_1g25``
+     - ``corydon_nle_eco1``
+     - ``corydon_nle_1g25_eco1``
    * - clock network
-     - 6.4
+     - 8.2
+     - 9.2
+     - 8.2
+     - 9.2
    * - sequential cells
-     - 7.6
+     - 10.2
+     - 11.4
+     - 10.2
+     - 11.5
    * - combinational cells
-     - 9.4
+     - 13.4
+     - 14.9
+     - 13.5
+     - 15.1
    * - SRAM macros
-     - 40.2
+     - 47.5
+     - 52.7
+     - 47.5
+     - 52.7
    * - total
-     - 63.5
+     - 79.3
+     - 88.2
+     - 79.4
+     - 88.4
 
-The static IR drop is measured from ideal supplies at the block's M9 pins.
-In the chip the drop of your grid up to those pins adds to the block's own,
-and the 3% limit per rail covers the sum. Your grid may therefore drop no
-more than 3% less the block's figure at the block's pins.
+The static IR drop is measured at that power from ideal supplies at the
+block's M9 pins. In the chip the drop of your grid up to those pins adds to
+the block's own, and the 3% limit per rail covers the sum. Your grid may
+therefore drop no more than 3% less the block's figure at the block's pins.
 
 .. list-table::
    :header-rows: 1
 
-   * - Static IR drop of the block (r08)
+   * - Static IR drop (run r25)
      - VDD
      - VSS
-   * - as routed in r07
-     - 1.93% (13.5 mV)
-     - 1.11% (7.8 mV)
+     - left to your grid, VDD and VSS
+   * - ``corydon_nle``
+     - 2.03% (14.2 mV)
+     - 1.57% (11.0 mV)
+     - 0.97%, 1.43%
+   * - ``corydon_nle_1g25``
+     - 2.25% (15.8 mV)
+     - 1.74% (12.2 mV)
+     - 0.75%, 1.26%
+   * - ``corydon_nle_eco1``
+     - 2.03% (14.2 mV)
+     - 1.56% (11.0 mV)
+     - 0.97%, 1.44%
+   * - ``corydon_nle_1g25_eco1``
+     - 2.25% (15.8 mV)
+     - 1.74% (12.2 mV)
+     - 0.75%, 1.26%
 
-The worst VDD drop is at the west schedule macro on the south edge, and the
-worst VSS drop is at the clock buffer of an SRAM macro, at (52.0, 48.1) um.
-Both rails are within the limit on their own, which leaves your grid 1.07%
-of the supply on VDD and 1.89% on VSS at the block's pins.
+At every level the worst VDD drop is at the accumulator macro of lane 1 in
+the north-east corner, at (115.7, 164.1) um, and the worst VSS drop at the
+clock buffer of an SRAM macro, at (52.0, 48.1) um. Plan your grid with the
+grade that the chip runs: at 1.25 GHz it may drop 0.75% of the supply on
+VDD and 1.26% on VSS at the block's pins.
 
 Views
 -----
@@ -501,12 +536,8 @@ The clock trees are unchanged, so the insertion delay is that of release
 197.6 ps at FF. The port registers sit within 24.3 ps of the mean at SS,
 17.1 ps at TT and 13.2 ps at FF, against the grade's 40 ps limit.
 
-At 1.25 GHz the workload (bench ``workload`` at 800 ps) takes 69.7 mW at TT,
-of which 44.2 mW are the SRAM macros, 7.0 mW the clock network, 8.3 mW the
-sequential and 10.3 mW the combinational cells. Leakage rises from 1.10 to
-1.12 mW with the SLVT swaps. The static IR drop is 2.13% (14.9 mV) on VDD and
-1.21% (8.5 mV) on VSS at the same places as in release 1.0, which leaves your
-grid 0.87% of the supply on VDD and 1.79% on VSS at the block's pins.
+The grade's power and static IR drop are in `Power and IR drop`_. Leakage
+rises from 1.10 to 1.12 mW with the SLVT swaps (run r25).
 
 The internal margins of the grade are in the table of internal margins. Its
 setup margin at SS (+6.5 ps) is thinner than that of release 1.0, and its

@@ -568,8 +568,9 @@ against 3%). Three changes follow from that place.
 OpenROAD's static analysis of the r04 layout with the kit's sheet and via
 resistances put the drop at 5.27% on VDD and 3.83% on VSS without the macro
 straps, 2.99% and 2.25% with them, and 2.26% and 2.29% with the M8 pair moved
-as well. Sign-off run r08 of the r07 layout measured 1.93% on VDD, still
-worst at the west schedule macro, and 1.11% on VSS, both within the limit.
+as well. Sign-off run r25 of the r07 layout, at the power of the workload's
+bursts, measured 2.03% on VDD, worst at lane 1's accumulator macro in the
+north-east corner, and 1.57% on VSS, both within the limit.
 
 In a chip the drop of the chip's grid up to the block's M9 pins adds to the
 block's own, so the 3% limit per rail is split between the two levels.
@@ -610,7 +611,7 @@ extracted parasitics unless the row says otherwise.
      - 47.2% (r07)
    * - Static IR drop
      - 3% of the supply on each rail, split with the chip in a hierarchy
-     - 1.93% on VDD, 1.11% on VSS
+     - 2.03% on VDD, 1.57% on VSS (r25)
    * - SLVT cells
      - at most 35% of all cells
      - 0.32% (r07, ``scripts/slvt_share.tcl``)

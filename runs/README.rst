@@ -8,7 +8,8 @@ uncertainty; area is the standard-cell area.
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record``
 for each level, and holds the figures of runs r08 (``corydon_nle``), r14
 (``corydon_nle_1g25``) and r24 (``corydon_nle_eco1`` and
-``corydon_nle_1g25_eco1``). ``routed.png`` and
+``corydon_nle_1g25_eco1``), with ``power_mw`` of every level from run r25
+(``--only power,ir --record``). ``routed.png`` and
 ``history_ports.png`` are written by ``make picture`` and ``make
 history-report RUN=r07`` from the r07 layout; ``history_ports_eco1`` and
 ``history_ports_1g25_eco1`` (report and picture) by ``make history-report
@@ -284,3 +285,15 @@ images of earlier runs, scaled down with ImageMagick ``convert -resize 300x
      - n/a
      - 0
      - 7,762
+   * - r25
+     - 867d2f3
+     - all four levels rebuilt from the committed flow, repeating runs r07,
+       r14 and r24; power and IR drop averaged over the workload's bursts:
+       79.3, 88.2, 79.4 and 88.4 mW, VDD drop 2.03% to 2.25%, every rail
+       within 3%
+     - +20.2, +6.5, +19.8, +9.7
+     - 0
+     - +5.4, +5.4, +10.6, +13.0
+     - n/a
+     - 0
+     - 7,762, 7,762, 7,895, 7,911

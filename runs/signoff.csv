@@ -8,7 +8,7 @@ corydon_nle,exceptions,12
 corydon_nle,hold_slack_ns,0.005447
 corydon_nle,max_delays_ns,0.889
 corydon_nle,period_ns,0.889
-corydon_nle,power_mw,63.5426
+corydon_nle,power_mw,79.3331
 corydon_nle,setup_slack_ns,0.020211
 corydon_nle,synth_cells,52677
 corydon_nle,timed_endpoints,27798
@@ -22,7 +22,7 @@ corydon_nle_1g25,exceptions,12
 corydon_nle_1g25,hold_slack_ns,0.005447
 corydon_nle_1g25,max_delays_ns,0.8
 corydon_nle_1g25,period_ns,0.8
-corydon_nle_1g25,power_mw,69.7457
+corydon_nle_1g25,power_mw,88.1598
 corydon_nle_1g25,setup_slack_ns,0.006522
 corydon_nle_1g25,synth_cells,52677
 corydon_nle_1g25,timed_endpoints,27798
@@ -36,7 +36,7 @@ corydon_nle_1g25_eco1,exceptions,12
 corydon_nle_1g25_eco1,hold_slack_ns,0.012998
 corydon_nle_1g25_eco1,max_delays_ns,0.8
 corydon_nle_1g25_eco1,period_ns,0.8
-corydon_nle_1g25_eco1,power_mw,69.9206
+corydon_nle_1g25_eco1,power_mw,88.4019
 corydon_nle_1g25_eco1,setup_slack_ns,0.009689
 corydon_nle_1g25_eco1,synth_cells,53026
 corydon_nle_1g25_eco1,timed_endpoints,27862
@@ -50,7 +50,7 @@ corydon_nle_eco1,exceptions,12
 corydon_nle_eco1,hold_slack_ns,0.010597
 corydon_nle_eco1,max_delays_ns,0.889
 corydon_nle_eco1,period_ns,0.889
-corydon_nle_eco1,power_mw,63.6268
+corydon_nle_eco1,power_mw,79.4443
 corydon_nle_eco1,setup_slack_ns,0.019834
 corydon_nle_eco1,synth_cells,53026
 corydon_nle_eco1,timed_endpoints,27862
