@@ -112,4 +112,13 @@ is pending. The drop left to the chip's grid at the block's pins falls from
 Release bars
 ------------
 
-@RELEASE@
+``signoff run signoff/corydon_nle.toml --release -j 4`` ran on the rebuilt
+release 1.0 layout while both ECO routes ran beside it. It passed 30
+checks, among them ``rebuilt`` (the views built equal ``views/``),
+``record`` (the renewed ``power_mw`` included) and ``faults``, and failed
+in ``routing`` alone: the kernel ended that check's OpenROAD process when
+the machine ran out of memory (8.4 GB, with the two routes holding about
+19 GB each). ``signoff run signoff/corydon_nle.toml --only routing -j 2``
+then passed it (6 of 6 items). The project scripts
+(``make scripts-check``) passed on the rebuilt layout. A first release run
+of ``corydon_nle_1g25`` was ended the same way and run again.
