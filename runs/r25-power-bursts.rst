@@ -1,5 +1,5 @@
 Run r25: power and IR drop over the workload's bursts, all four levels
-=====================================================================
+======================================================================
 
 Until this run, the ``power`` check of every level averaged the whole
 ``workload`` run of the bench. That run first writes all 768 ``SCHED`` and
@@ -112,13 +112,30 @@ is pending. The drop left to the chip's grid at the block's pins falls from
 Release bars
 ------------
 
-``signoff run signoff/corydon_nle.toml --release -j 4`` ran on the rebuilt
-release 1.0 layout while both ECO routes ran beside it. It passed 30
-checks, among them ``rebuilt`` (the views built equal ``views/``),
-``record`` (the renewed ``power_mw`` included) and ``faults``, and failed
-in ``routing`` alone: the kernel ended that check's OpenROAD process when
-the machine ran out of memory (8.4 GB, with the two routes holding about
-19 GB each). ``signoff run signoff/corydon_nle.toml --only routing -j 2``
-then passed it (6 of 6 items). The project scripts
-(``make scripts-check``) passed on the rebuilt layout. A first release run
-of ``corydon_nle_1g25`` was ended the same way and run again.
+After the power records, each level ran the steps of ``make
+signoff-level`` (``make views``, ``signoff run signoff/NAME.toml --release``
+and ``make scripts-check``), with four jobs or fewer so that the ECO routes
+running beside them kept their memory (commit 867d2f3 for the
+configuration):
+
+.. code-block:: text
+
+   SIGNOFF PASS corydon_nle: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS corydon_nle_1g25: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS corydon_nle_eco1: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS corydon_nle_1g25_eco1: 32 passed; not applicable: antenna, levels
+
+Each passed ``rebuilt`` (the views built equal the committed ones),
+``record`` (the renewed ``power_mw`` included) and ``faults``. Every project
+script passed at every level. The first release runs of ``corydon_nle``
+and ``corydon_nle_1g25`` did not finish. They ran while both ECO routes
+(about 19 GB each) were running, and the kernel ended a process of each
+when the machine ran out of memory: ``routing`` at ``corydon_nle``, the run
+itself at ``corydon_nle_1g25``. Both were run again in full once a route had
+ended. Sign-off runs were started at the lowest OOM priority, so the
+routes were never the ones ended.
+
+The levels were built with ``make final`` per level and signed off by the
+steps above, not by one ``make signoff`` from a clean clone, which would
+run the four levels one after another (about ten hours by this run's stage
+times).
